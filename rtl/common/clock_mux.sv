@@ -1,0 +1,18 @@
+// Clock multiplexer
+
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_scan,
+  input  logic select,
+  output logic clk_out
+);
+
+  // Use the strong mux, because the kit has no dedicated clock mux
+  sg13g2_mux2_2 u_cell (
+    .A0(clk_func),
+    .A1(clk_scan),
+    .S (select),
+    .X (clk_out)
+  );
+
+endmodule
