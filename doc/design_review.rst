@@ -1,0 +1,149 @@
+Yellowthroat-SSP design review
+==============================
+
+The plan was reviewed before design work began, by working concrete cases
+through it and recomputing its budgets against the statement of work and the
+kit's SRAM and cell data. Every finding came with a failing case. R1 to R9 come
+from the first review and R10 to R13 from a second review of the revised plan.
+All thirteen are fixed in the plan or the interface specification, and each
+row names the testbench run or sign-off check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A load that replaces an elevation row still needed by a queued pulse is
+       written before that pulse reads it, so all 128 blended centers of the
+       pulse use the new row. The host cannot tell when a load is safe.
+     - serious
+     - Loads and descriptors of one channel take effect in the order the top
+       accepted them. A load waits for the center reads of every earlier
+       descriptor, and a descriptor for the writes of every earlier load.
+     - A load replacing a row between two descriptors, with the earlier pulse
+       checked against the old records and the later one against the new. The
+       sustained workload loses no pulse time with loads active.
+   * - R2
+     - The bins are never cleared after power-up, a core reset or BIST. From an
+       all-ones start every bin of the first composite profile is off by
+       (−4, −4), and a reset in mid-accumulation leaves partial sums in the
+       next pulse.
+     - serious
+     - After a core reset and after BIST, each channel writes zero to both bin
+       banks (256 cycles) before it raises ``cdesc_ready``.
+     - A core reset in mid-accumulation and one in mid-readout, each followed
+       by a checked pulse. Gate-level runs from random and all-ones memory.
+   * - R3
+     - Descriptors for one channel can fill ``desc_dist`` while that channel's
+       readout waits at the four-way profile join. The block hangs when the
+       host sends several pulses for one channel first, or feeds only three
+       channels.
+     - serious
+     - Descriptors come pulse by pulse, one per channel in any order. An idle
+       channel takes a zero-center descriptor and returns a zero profile.
+       ``desc_dist`` holds one packet per channel.
+     - One zero-center channel beside three 128-center channels, with the
+       descriptors of each pulse in shuffled channel order.
+   * - R4
+     - Bin index 512 wraps to bin 0 and −1 to bin 511, so a target near either
+       end of the profile shows a false echo at the other end.
+     - serious
+     - ``range_split`` keeps the bin index signed and wide, and drops every
+       update outside 0 to 511.
+     - Centers at bins −2, −1, 0, 510, 511 and 512.
+   * - R5
+     - A reset of one domain asserted asynchronously changes registers between
+       clock edges while the other domain samples them over synchronous paths.
+       A core reset can also move a center-bank address inside the macro's
+       hold window during a load write.
+     - serious
+     - Each reset synchronizer asserts and releases on an edge of its own
+       clock, both clocks run through reset, and recovery and removal are
+       timed. The interface specification states what a load cut by a core
+       reset leaves.
+     - Each reset alone in mid-traffic, with an access in the first cycle after
+       the reset ends. Sign-off timing shows recovery and removal met in every
+       mode.
+   * - R6
+     - ``BIST_EN`` has no timing arc, and the macros allow no access in the
+       cycle before or after it changes. BIST started with traffic queued can
+       lose its first write and fail a good part, and a pulse can start in the
+       cycle after BIST ends.
+     - serious
+     - A BIST controller takes its macros only while the datapath is idle, with
+       one idle cycle before and after ``BIST_EN`` changes on entry and exit.
+     - BIST after a core reset, passing, followed at once by a checked pulse.
+   * - R7
+     - A top clock tree balanced at the channel clock pins clocks the channel
+       registers at least 0.9 ns after the top's registers at the slow corner,
+       which alone breaks the 0.8 ns skew limit across the block.
+     - serious
+     - The top balances to the channel registers. Each channel branch ends
+       earlier by the channel's own insertion, read from its timing views.
+     - Flat skew and insertion script at the slow and fast corners, from the
+       first full pass on.
+   * - R8
+     - The macro input hold is 1.05 to 1.38 ns at the slow corner, not 0.85 ns.
+       The 2,300 to 3,500 delay cells per channel that it needs would raise
+       utilization from 53% to about 56%.
+     - minor
+     - The plan quotes the hold of each pin group from the kit's Liberty views.
+       The macro wrappers launch every input from a falling-edge register,
+       which gives half a period of hold margin without delay cells. Bit masks
+       are tied high.
+     - Placed and post-tree hold reports of the channel, and the utilization
+       script.
+   * - R9
+     - With all channels in one orientation, the multiplier arrays of
+       ``u_channel0`` and ``u_channel1`` lie about 460 to 520 µm from the
+       nearest tap, and the worst copy sets the top's share of the drop.
+     - minor
+     - ``u_channel0`` and ``u_channel1`` are mirrored about the y axis, so the
+       datapath of every channel lies over a tap.
+     - Per-rail IR map of the top under the power-virus run.
+   * - R10
+     - A load and a descriptor for one channel travel separate paths through
+       the top, so the channel cannot tell which was accepted first. A pulse
+       can read records from a load accepted after it, or miss a load accepted
+       before it.
+     - serious
+     - The top counts accepted loads and descriptors per channel. Beat 3 of the
+       channel descriptor packet and the channel load header carry the counts,
+       and ``channel_ctrl`` orders by them (interface specification, Order of
+       loads and descriptors).
+     - A load and a descriptor for one channel accepted in the same cycle and
+       in both orders, while the load bus is held by a load for another
+       channel.
+   * - R11
+     - The plan did not say when a load of several beats counts as accepted. A
+       descriptor accepted during the load can read only part of it.
+     - serious
+     - A load is accepted with its header beat. Descriptors accepted after it
+       wait until its last record is written.
+     - A descriptor accepted in the middle of a load, checked against all of
+       that load's records.
+   * - R12
+     - Paths between ``core_clk`` and ``reg_clk`` had no allowance for skew
+       between the two clock pins. If ``reg_clk`` arrives late, a path from
+       ``core_clk`` to ``reg_clk`` with little hold slack fails.
+     - serious
+     - The chip holds that skew within 0.3 ns (plan, Integration notes), and
+       the constraints add 0.3 ns to the setup and hold uncertainty between the
+       two clocks.
+     - Sign-off timing in the functional and BIST modes at the slow and fast
+       corners.
+   * - R13
+     - Memory BIST can start in one channel while the others wait for its
+       profile, and the block then hangs.
+     - serious
+     - BIST starts only after a core reset. ``mbist_en`` is sampled once and
+       must be stable from four cycles before the release. BIST runs before
+       any stream port becomes ready.
+     - ``mbist_en`` changed in mid-traffic with no effect, and BIST after a
+       core reset with every ready low until ``mbist_done`` and the bins are
+       cleared.

@@ -1,0 +1,425 @@
+Yellowthroat-SSP plan
+=====================
+
+Yellowthroat-SSP plays back scattering-center signatures for the four target
+channels of a hardware-in-the-loop radar target generator. It is built in IHP
+SG13G2 at 115 MHz, as one channel partition hardened once and placed four
+times under a top level.
+
+For every pulse, a channel takes one descriptor and plays up to 128 centers.
+For each center it reads the records of the four aspect cells around the
+commanded aspect and blends their amplitude and range with bilinear weights.
+It then scales the blended amplitude by the gain, rotates it by the carrier and
+Doppler phase, and adds it into two adjacent range bins, split by the
+fractional delay. Once the last center is in, the channel reads out its 512
+bins. The top adds the four channel profiles and streams the composite profile
+to the waveform convolution engine. What you see at the ports, the formats and
+the arithmetic are given in the interface specification.
+
+Design
+------
+
+=========  ===============  =====================  =============  ===============================
+level      module           instances              planned cells  macros
+=========  ===============  =====================  =============  ===============================
+partition  ``ssp_channel``  ``u_channel0`` to      18,000 each    2 x RM_IHPSG13_1P_512x64_c2_bm_bist,
+                            ``u_channel3``                        2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+top        ``ssp_top``      one                    14,000 own     3 x RM_IHPSG13_1P_256x64_c2_bm_bist
+=========  ===============  =====================  =============  ===============================
+
+The block holds 19 macros: the 8 center banks and the 8 bin banks of the
+channels, and the weight table and two ping-pong buffers of the top. At about
+86,000 placed cells in all, the channels take 72,000.
+
+The number of interpolation multipliers per channel, M, sizes the design. It
+is ``INTERP_MULTIPLIERS`` in the package ``ssp_pkg`` and can be 3, 4 or 6,
+because a center needs 12 multiplies (I, Q and range of four records) and takes
+12 / M cycles. M is chosen from the first synthesis (see Sizing decision).
+
+Channel units
+~~~~~~~~~~~~~
+
+==================  ================================================================
+unit                function
+==================  ================================================================
+``channel_ctrl``    pulse sequencing (clear, accumulate, drain, read out), a queue
+                    of two descriptors, order of loads and descriptors
+``center_load``     table-load packets into the center banks
+``center_fetch``    center addresses, four records per center from the two banks
+``center_bank``     512x64 single-port bank, one per azimuth parity
+``interp``          bilinear blend of I, Q and range with M multipliers
+``phase_gen``       carrier phase from range, Doppler phase, sine and cosine
+``rotate``          gain and complex rotation
+``range_split``     bin index and the split between bins k and k+1
+``bin_accum``       read-modify-write of one bin bank, with forwarding
+``bin_bank``        256x32 two-port bank, one per bin parity (port A reads,
+                    port B writes)
+``readout``         read and clear of both bin banks, two bins per cycle
+``channel_mbist``   March test of the channel's four macros
+==================  ================================================================
+
+Even azimuth cells sit in one center bank and odd cells in the other, so the
+two azimuth neighbours of an aspect are read in the same cycle. With M = 6 a
+center takes two cycles, one per elevation row.
+
+Bins are split by parity, so bins k and k+1 always lie in different bin banks
+and each bank takes one update per center. Centers cluster in range, so
+successive updates often hit the same bin. The read-modify-write takes at most
+four cycles from read to write-back, and an update still in flight to the same
+bin is forwarded into the adder. A read and a write to one address in the same
+cycle are never relied on, because the two-port macro does not resolve that
+conflict.
+
+Top units
+~~~~~~~~~
+
+==================  ================================================================
+unit                function
+==================  ================================================================
+``axil_regs``       AXI4-Lite slave and register file on ``reg_clk``
+``weight_table``    256x64 single-port table of bilinear weights
+``desc_dist``       descriptor input, weight lookup, one held packet per channel
+``load_dist``       table-load packets to the addressed channel over one shared bus
+``profile_sum``     join of the four profile returns and their saturated sum
+``pingpong``        two 256x64 single-port buffers, one filled while the other
+                    drains
+``profile_out``     composite profile stream, two bins per beat
+``top_mbist``       March test of the top's three macros, and the channels'
+                    results combined
+==================  ================================================================
+
+Every kit cell that the RTL names is inside a wrapper: ``clock_gate``,
+``clock_mux``, ``reset_sync``, ``sync_2ff`` and one wrapper per macro type.
+Each macro has its ``*_DLY`` pins tied high, and its BIST clock pin takes the
+same clock as its functional clock pin. Bit masks are tied high, since every
+write is a whole word.
+
+Clocks, resets and modes
+------------------------
+
+=============  =========  =================  ==================  ======================================
+clock          period     setup uncertainty  hold uncertainty    relation
+=============  =========  =================  ==================  ======================================
+``core_clk``   8.695 ns   0.261 ns (3%)      0.05 ns             115 MHz, the converter's 1.84 GS/s
+                                                                 over 16
+``reg_clk``    17.39 ns   0.522 ns (3%)      0.05 ns             ``core_clk`` divided by two outside
+                                                                 the block, synchronous to it
+``scan_clk``   40 ns      1.2 ns (3%)        0.05 ns             asynchronous to both
+=============  =========  =================  ==================  ======================================
+
+The constraints define ``reg_clk`` on its own port with its rising edges on
+those of ``core_clk`` and time the two clocks together. Paths between the two
+domains are therefore ordinary synchronous paths, with no synchronizers, and
+they get 0.3 ns more setup and hold uncertainty than the clocks alone (see
+Integration notes). A ``clock_mux`` wrapper at each clock root selects
+``scan_clk`` while ``test_mode`` is high. A channel has a single clock port,
+``core_clk``, which carries ``scan_clk`` in shift mode.
+
+=========  ============================================  ======================  ===============================
+mode       case analysis                                 clocks                  use
+=========  ============================================  ======================  ===============================
+``func``   ``test_mode`` = 0, ``scan_en`` = 0,           ``core_clk``,           normal operation
+           ``mbist_en`` = 0                              ``reg_clk``
+``shift``  ``test_mode`` = 1, ``scan_en`` = 1            ``scan_clk``            shift through all 20 chains
+``mbist``  ``test_mode`` = 0, ``scan_en`` = 0,           ``core_clk``,           memory BIST at speed
+           ``mbist_en`` = 1                              ``reg_clk``
+=========  ============================================  ======================  ===============================
+
+Each reset is synchronized to its own clock in the top and in every channel,
+and asserts and releases on an edge of that clock, so recovery and removal are
+timed paths. Both clocks keep running through a reset. What a reset of one
+domain alone does, and the start-up order of memory BIST and bin clearing, are
+fixed in the interface specification, sections Clocks and resets and Start-up
+and memory BIST.
+
+Floorplan
+---------
+
+Channel
+~~~~~~~
+
+The channel core is sized so that standard cells and macros fill 53% of it,
+at 1.2 times as wide as tall. The macro sizes come from the kit's LEF views,
+and the cell area is the first estimate of 340,000 µm² for 18,000 cells,
+macro-input hold cells included::
+
+    center banks   2 x 784.48 x 191.34 µm  =  300,205 µm²
+    bin banks      2 x 702.83 x 136.97 µm  =  192,533 µm²
+    macros                                 =  492,738 µm²
+    core area      (340,000 + 492,738) / 0.53  =  1,571,204 µm²
+    width          sqrt(1.2 x 1,571,204)   =  1,373 µm
+    height         1,373 / 1.2             =  1,144 µm
+
+The four macros stand in one column on the west side of the channel, center
+banks at the top and bin banks below. Every macro pin is on the macro's south
+edge on Metal2, so each macro faces south into a channel of about 50 µm that
+holds its input and output registers. The column is 784 µm wide and
+2 x 191.34 + 2 x 136.97 + 4 x 50 = 857 µm tall, which leaves 287 µm of the
+height for halos and the 589 µm east of the column for the datapath. Data
+enters at the south pins, rises to the center banks, crosses the datapath and
+comes back down through the bin banks to the south pins.
+
+All channel pins are on the south edge, on Metal4. The channel has 216 signal
+pins, which take 415 µm of the edge at one pin every four Metal4 tracks
+(1.92 µm).
+
+The 340,000 µm² estimate counts macro-input hold cells. The macro wrappers
+avoid them with falling-edge registers (see Timing budgets), so the first
+synthesis should come in below the estimate. The outline is fixed at RTL
+freeze from the measured size of the synthesized channel.
+
+Top
+~~~
+
+The top is a 4:1 strip between the scenario processor to the north and the
+convolution engine to the south. The four channels sit in a row along the
+north edge. Plain channels of at most 30 µm separate ``u_channel0`` from
+``u_channel1`` and ``u_channel2`` from ``u_channel3``, and a host spine of
+about 360 µm lies between ``u_channel1`` and ``u_channel2``. Below the row, a
+strip of about 340 µm carries the distribution buses and the top's logic::
+
+    width     4 x 1,373 + 2 x 30 + 360  =  5,912 µm
+    height    1,144 + 340                =  1,484 µm
+    ratio     5,912 / 1,484              =  3.98
+
+The first estimate of the outline is 6,000 x 1,500 µm.
+
+``u_channel0`` and ``u_channel1`` are mirrored about the y axis, so their
+macro columns are on the east side and the floorplan is symmetric about the
+spine. The datapath side of every channel then lies over one of the supply
+taps at 0.1, 0.3, 0.7 and 0.9 of the width, and the fifth tap falls in the
+spine.
+
+The spine carries the north pins of the descriptor, table-load and register
+interfaces, the AXI slave, and the weight table turned upright (118.78 x
+784.48 µm). Those interfaces have 303 pins, which take 291 µm of the spine at
+one pin every two Metal4 tracks (0.96 µm). The ping-pong buffers lie along the
+south edge at the centre, with the 67 profile pins between them and
+``profile_sum`` just above. The clock, reset and test pins are on the west
+edge, on Metal3.
+
+The top is bound by wires, not by area. Its strip and spine hold about
+2.4 mm² for 14,000 cells and 279,542 µm² of macros, while every stream that
+crosses the strip runs up to about 3 mm. Each such stream has a register slice
+at both ends, so a crossing is one register-to-register path.
+
+Layers
+~~~~~~
+
+=========  ==================  ===============================  ======================
+level      signal routing      power grid                       supply pins
+=========  ==================  ===============================  ======================
+channel    Metal1 to Metal5    Metal5, TopMetal1                TopMetal1 straps
+top        Metal1 to Metal5    Metal5, TopMetal1, TopMetal2     TopMetal2 taps of the
+                                                                chip
+=========  ==================  ===============================  ======================
+
+The macros' supply pins are on Metal4 and are crossed by the Metal5 straps.
+Note that the straps use the same Metal4 and Metal5 tracks as the long buses
+of the strip, so straps added in the ECO step take routing from those buses.
+
+Clock tree
+----------
+
+The ``core_clk`` trunk runs from the west pin along the strip to the middle
+of the die. Balanced branches feed the four channels and the top's own
+registers. The top balances to the channels' registers, not to their clock
+pins, so each channel branch ends earlier than the top's registers by that
+channel's own insertion, read from the channel's timing views.
+
+=======================================  ==================================
+item                                     limit
+=======================================  ==================================
+insertion to every register              5.1 ns at the slow corner
+skew within a channel                    0.6 ns, slow and fast corners
+skew across the block                    0.8 ns, slow and fast corners
+fanout of a clock buffer                 8
+=======================================  ==================================
+
+The 5.1 ns insertion matches the convolution engine's tree. A channel may use
+its whole 0.6 ns of skew, which leaves 0.2 ns for the mismatch between the four
+channel branches and the top's own registers. ``reg_clk`` is balanced against
+``core_clk`` at the registers where the two domains meet. The project's own
+scripts measure skew and insertion flat across both levels.
+
+Power and IR drop
+-----------------
+
+The chip feeds the block through five VDD and five VSS taps on TopMetal2, at
+x = W(2i+1)/10 for i = 0 to 4, each a VDD and VSS pair at mid-height. These
+taps are the power sources for sign-off.
+
+The specification's limit is a static drop of 2% per rail (24 mV at 1.2 V) at
+1.25 times power-virus power. Drop scales with current, so at the workload's
+own power the limit is 2% / 1.25 = 1.6% (19.2 mV). The drops of the two levels
+add, and the limit is shared out between them:
+
+=============================================  ==========  =======
+share                                          limit       at 1.2 V
+=============================================  ==========  =======
+inside a channel, from its pins to its cells   0.7%        8.4 mV
+from the taps to the channel pins and top      0.9%        10.8 mV
+cells
+total at the workload's power                  1.6%        19.2 mV
+=============================================  ==========  =======
+
+The top gets the larger share because its grid carries the current of all four
+channels as well as its own.
+
+The power comes from the testbench's power-virus run: all channels at 128
+centers, back-to-back pulses, full-scale amplitudes of alternating sign, and
+table loads and profile output active. The multiplier arrays and their clock
+buffers draw the densest current, between taps that cannot move. Hot spots on
+the routed design are cleared in the ECO step with added straps and vias and by
+spreading clock buffers, and each one is recorded with its drop before and
+after.
+
+Timing budgets
+--------------
+
+All paths are timed at the slow corner (1.08 V, 125 °C) and the fast corner,
+with extracted parasitics and a 5% on-chip variation derate, early and late.
+``core_clk`` has a period of 8.695 ns, and 8.695 − 0.261 = 8.434 ns remain
+for a setup path after the uncertainty.
+
+SRAM macros
+~~~~~~~~~~~
+
+The figures below are read from the kit's Liberty views of the three macros,
+at the slow (1.08 V, 125 °C) and fast (1.32 V, −55 °C) corners. They are
+interpolated at a clock transition of 0.15 ns, an input transition of 0.05 ns
+and a DOUT load of 0.01 pF, and each is the larger of the rise and fall values.
+
+===============================  ====================  ====================
+macro                            clock to DOUT, slow   clock to DOUT, fast
+===============================  ====================  ====================
+RM_IHPSG13_1P_512x64_c2_bm_bist  6.49 ns               2.39 ns
+RM_IHPSG13_2P_256x32_c2_bm_bist  5.33 ns               1.95 ns
+RM_IHPSG13_1P_256x64_c2_bm_bist  5.23 ns               1.93 ns
+===============================  ====================  ====================
+
+=======================  =================  ==========  =========  ==========  =========
+pins                     macro              setup,      hold,      setup,      hold,
+                                            slow        slow       fast        fast
+=======================  =================  ==========  =========  ==========  =========
+ADDR                     all three          −0.69 ns    0.94 ns    −0.26 ns    0.42 ns
+DIN, BM                  1P 512x64          −0.83 ns    1.05 ns    −0.25 ns    0.40 ns
+DIN, BM                  2P 256x32          −0.86 ns    1.04 ns    −0.26 ns    0.39 ns
+DIN, BM                  1P 256x64          −0.83 ns    1.05 ns    −0.25 ns    0.40 ns
+MEN, WEN, REN            all three          0.36 ns     0.50 ns    0.12 ns     0.27 ns
+=======================  =================  ==========  =========  ==========  =========
+
+The BIST pins have the same figures as their functional pins. ``BIST_EN`` has
+no timing arc at all, so the BIST controllers keep one idle cycle before and
+after it changes.
+
+A 512x64 read leaves 8.434 − 1.05 x 6.49 = 1.62 ns for the wire and the
+capturing register's setup, so DOUT goes straight into a register beside the
+macro. Even with the whole 0.6 ns of channel skew against it, 1.0 ns remains.
+The two smaller macros leave 2.84 ns and 2.94 ns the same way.
+
+Macro inputs
+~~~~~~~~~~~~
+
+The input hold of the macros is large. A rising-edge register beside the macro
+changes its output about 0.3 ns after the clock edge, which is more than 0.7 ns
+short of the 1.05 ns hold of DIN at the slow corner, and would need several
+delay cells on every input bit. The macro wrappers therefore launch every macro
+input, functional and BIST, from a falling-edge register. Its output changes
+half a period after the edge that the macro samples, so the hold margin is
+about 4.35 − 1.05 − 0.05 = 3.25 ns without any delay cell.
+
+This costs setup time. The path from the falling-edge register to the macro
+has half a period, 4.35 − 0.26 = 4.09 ns, for the register's clock-to-output,
+the wire and at most 0.36 ns of macro setup, which is ample. The logic in front
+of the falling-edge register also has only half a period, about 3.4 ns once
+the registers at both ends are paid for. A unit therefore computes a macro's
+address and data in the cycle before and passes them to the wrapper through
+little logic.
+
+The kit has no falling-edge flip-flop, so each is a rising-edge flip-flop
+behind a clock inverter. Every macro is clocked from the same leaf buffer as
+its input registers, which drives the macro's clock pins and the inverter of
+its falling-edge registers. The inverter delay moves a little time from the
+path into the macro to the path into the register.
+
+Ports
+~~~~~
+
+Every top-level input goes straight into a register and every output comes
+straight from one. The external delays of the statement of work, Targets, are
+counted from the mean clock arrival at that interface's port registers, and the
+same delay applies to every signal of an interface, the ready in the other
+direction included.
+
+==================  ===========  ==============  ======================
+interface           clock        external delay  left inside the block
+==================  ===========  ==============  ======================
+descriptor          core_clk     3.5 ns          4.93 ns
+table load          core_clk     3.5 ns          4.93 ns
+profile             core_clk     3.9 ns          4.53 ns
+AXI4-Lite           reg_clk      8.7 ns          8.17 ns
+==================  ===========  ==============  ======================
+
+The last column is the period less the external delay and the setup
+uncertainty, for the wire between pin and register and the register's own
+timing.
+
+Throughput
+----------
+
+The cycle count of a 128-center pulse is given in the interface specification,
+section Throughput. At 115 MHz it gives these pulse repetition frequencies:
+
+===  ======================  ================  ==========
+M    accumulation cycles     cycles per pulse  PRF
+===  ======================  ================  ==========
+3    512                     796               144.5 kHz
+4    384                     668               172.2 kHz
+6    256                     540               213.0 kHz
+===  ======================  ================  ==========
+
+The testbench's sustained workload measures the cycles between successive
+pulses and prints them with M.
+
+Sizing decision
+---------------
+
+M is the value whose synthesized channel is nearest 18,000 cells, counted with
+buffers and ties because those are placed too. If the chosen channel is still
+off 18,000 cells, the planned size on this page is corrected to the measured
+count, and the channel outline is derived again from it. The counts come from
+the first synthesis of the full channel at each M.
+
+.. csv-table:: Channel cell count by number of multipliers
+   :header: "M", "cells", "cells without buffers and ties"
+   :widths: 10, 30, 30
+
+   3, ,
+   4, ,
+   6, ,
+
+Integration notes
+-----------------
+
+The chip must deliver ``reg_clk`` as ``core_clk`` divided by two from the same
+source, with its rising edges aligned to every second rising edge of
+``core_clk``. The two clocks reach the block through separate branches of the
+chip's tree, so their pins can see different arrival times. A path from a
+``core_clk`` register to a ``reg_clk`` register with little hold slack fails if
+``reg_clk`` arrives late. The chip must therefore keep the skew between the
+``core_clk`` and ``reg_clk`` pins within 0.3 ns, and the constraints add
+0.3 ns to the setup and hold uncertainty between the two clocks for this
+reason.
+
+The macro inputs are half-period paths, so the duty cycle of ``core_clk``
+enters their timing. The chip must deliver ``core_clk`` with a duty cycle of
+45% to 55%. The 0.43 ns that this can take from a half period is well inside
+the margins given under Macro inputs.
+
+The five VDD and five VSS taps on TopMetal2 at x = W(2i+1)/10, at mid-height,
+belong to the chip. The block's grid is built to them, and they cannot move.
+
+The block's ``core_clk`` insertion is at most 5.1 ns, the same as the
+convolution engine's, so the profile interface sees the two blocks' registers
+clocked together when the chip feeds both from one point of its tree.
