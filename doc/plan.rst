@@ -285,10 +285,11 @@ for a setup path after the uncertainty.
 SRAM macros
 ~~~~~~~~~~~
 
-The figures below are read from the kit's Liberty views of the three macros,
-at the slow (1.08 V, 125 °C) and fast (1.32 V, −55 °C) corners. They are
+The figures below come from the kit's Liberty views of the three macros at the
+slow (1.08 V, 125 °C) and fast (1.32 V, −55 °C) corners. They are
 interpolated at a clock transition of 0.15 ns, an input transition of 0.05 ns
 and a DOUT load of 0.01 pF, and each is the larger of the rise and fall values.
+You can read them again from the same tables at those points.
 
 ===============================  ====================  ====================
 macro                            clock to DOUT, slow   clock to DOUT, fast
@@ -385,8 +386,8 @@ pulses and prints them with M.
 Sizing decision
 ---------------
 
-M is the value whose synthesized channel is nearest 18,000 cells, counted with
-buffers and ties because those are placed too. If the chosen channel is still
+You choose M as the value whose synthesized channel is nearest 18,000 cells,
+counted with buffers and ties because those are placed too. If the chosen channel is still
 off 18,000 cells, the planned size on this page is corrected to the measured
 count, and the channel outline is derived again from it. The counts come from
 the first synthesis of the full channel at each M.
@@ -402,24 +403,26 @@ the first synthesis of the full channel at each M.
 Integration notes
 -----------------
 
-The chip must deliver ``reg_clk`` as ``core_clk`` divided by two from the same
-source, with its rising edges aligned to every second rising edge of
-``core_clk``. The two clocks reach the block through separate branches of the
-chip's tree, so their pins can see different arrival times. A path from a
-``core_clk`` register to a ``reg_clk`` register with little hold slack fails if
-``reg_clk`` arrives late. The chip must therefore keep the skew between the
-``core_clk`` and ``reg_clk`` pins within 0.3 ns, and the constraints add
-0.3 ns to the setup and hold uncertainty between the two clocks for this
-reason.
+When you place the block on a chip, you must deliver ``reg_clk`` as
+``core_clk`` divided by two from the same source, with its rising edges aligned
+to every second rising edge of ``core_clk``. The two clocks reach the block
+through separate branches of the chip's tree, so their pins can see different
+arrival times. A path from a ``core_clk`` register to a ``reg_clk`` register
+with little hold slack fails if ``reg_clk`` arrives late. You must therefore
+keep the skew between the ``core_clk`` and ``reg_clk`` pins within 0.3 ns. The
+constraints add 0.3 ns to the setup and hold uncertainty between the two
+clocks for this reason.
 
 The macro inputs are half-period paths, so the duty cycle of ``core_clk``
-enters their timing. The chip must deliver ``core_clk`` with a duty cycle of
-45% to 55%. The 0.43 ns that this can take from a half period is well inside
-the margins given under Macro inputs.
+enters their timing. You must deliver ``core_clk`` with a duty cycle of 45% to
+55%. The 0.43 ns that this can take from a half period is well inside the
+margins given under Macro inputs.
 
 The five VDD and five VSS taps on TopMetal2 at x = W(2i+1)/10, at mid-height,
-belong to the chip. The block's grid is built to them, and they cannot move.
+belong to the chip. The block's grid is built to them, so you must keep them
+exactly there.
 
 The block's ``core_clk`` insertion is at most 5.1 ns, the same as the
-convolution engine's, so the profile interface sees the two blocks' registers
-clocked together when the chip feeds both from one point of its tree.
+convolution engine's. If you feed both blocks from one point of the chip's
+tree, the registers on the two sides of the profile interface are clocked
+together, and its 3.9 ns budget holds as it stands.
