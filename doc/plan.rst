@@ -366,6 +366,13 @@ The last column is the period less the external delay and the setup
 uncertainty, for the wire between pin and register and the register's own
 timing.
 
+Between the top and a channel, each stream has a register at both ends. The
+top's side takes 40% of the period (3.48 ns) for its register's
+clock-to-output and the wire across the strip, and the channel keeps the other
+60% for its path from pin to register. The asynchronous ``core_rst_n`` and
+``mbist_en`` of a channel are bounded the same way, at 60% of a period from the
+channel pin to the first synchronizer stage.
+
 Throughput
 ----------
 
