@@ -1,0 +1,43 @@
+# Channel partition, functional mode
+
+# Core clock
+create_clock -name core_clk -period 8.695 [get_ports core_clk]
+set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
+
+# Hold the test controls and the BIST request off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports mbist_en]
+
+source constraints/ssp_channel.common.sdc
+
+# Streams from and to the top
+# Each stream has a register at both ends, with the top's slice beside the channel. The top's side takes 40% of
+# the period for its clock-to-output and the wire, and the channel keeps the rest for its own pin-to-register path.
+set core_outside [at_mean_arrival core_clk]
+set top_share [expr {0.4 * 8.695}]
+set stream_inputs [get_ports {cdesc_valid cdesc_data[*] cdesc_last cload_valid cload_data[*] cload_last cprof_ready}]
+set_input_delay {*}$core_outside -max $top_share $stream_inputs
+set_input_delay {*}$core_outside -min 0.0 $stream_inputs
+set stream_outputs [get_ports {cdesc_ready cload_ready cprof_valid cprof_data[*] cprof_last}]
+set_output_delay {*}$core_outside -max $top_share $stream_outputs
+set_output_delay {*}$core_outside -min 0.0 $stream_outputs
+
+# BIST status
+set_output_delay {*}$core_outside -max $top_share [get_ports {mbist_done mbist_fail}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {mbist_done mbist_fail}]
+
+# Scan chain ends
+# Scan flops time their scan input in every mode, so the chain ends keep the boundary budget here too.
+set_input_delay {*}$core_outside -max $top_share [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max $top_share [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Core reset
+# The pin is asynchronous and feeds only the reset synchronizer. The top bounds its own pin to every first stage
+# by one core period, and the channel takes the 60% of it that is left after the top's wiring. Hold is left out,
+# because no edge of the pin is timed.
+set_max_delay -ignore_clock_latency [expr {0.6 * 8.695}] -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]

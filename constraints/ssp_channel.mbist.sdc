@@ -1,0 +1,6 @@
+# Channel partition, memory BIST mode
+
+source constraints/ssp_channel.func.sdc
+
+# Hold the BIST request on instead
+set_case_analysis 1 [get_ports mbist_en]

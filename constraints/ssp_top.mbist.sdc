@@ -1,0 +1,6 @@
+# Top level, memory BIST mode
+
+source constraints/ssp_top.func.sdc
+
+# Hold the BIST request on instead
+set_case_analysis 1 [get_ports mbist_en]

@@ -1,0 +1,93 @@
+# Top level sign-off
+
+include = "signoff/ssp_top.limits.toml"
+design = "designs/ssp_top.json"
+
+# The register clock is the core clock divided by two, with aligned rising edges
+related_clocks = [["core_clk", "reg_clk"]]
+
+# The four hardened channels make every tool run longer
+patience = 4
+
+[files]
+synth = "build/ssp_top/results/ihp-sg13g2/ssp_top/base/1_2_yosys.v"
+odb = "build/ssp_top/results/ihp-sg13g2/ssp_top/base/6_final.odb"
+gds = "build/ssp_top/results/ihp-sg13g2/ssp_top/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ssp_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ssp_top.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ssp_top.mbist.sdc"]
+
+# Drivers and loads at every pin
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan pins carry no data outside shift mode, so they get a nominal budget there
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "mbist_*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 4.35]
+
+# The tester drives and strobes every pin 10 ns from the scan clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Weight table and ping-pong buffers
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Center and bin banks inside the channels
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Hardened channel
+[[macro]]
+name = "ssp_channel"
+lef = "build/ssp_channel/results/ihp-sg13g2/ssp_channel/base/ssp_channel.lef"
+gds = "build/ssp_channel/results/ihp-sg13g2/ssp_channel/base/6_final.gds"
+lib = { slow = "build/ssp_channel/results/ihp-sg13g2/ssp_channel/base/ssp_channel_slow.lib", typical = "build/ssp_channel/results/ihp-sg13g2/ssp_channel/base/ssp_channel_typ.lib", fast = "build/ssp_channel/results/ihp-sg13g2/ssp_channel/base/ssp_channel_fast.lib" }
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func", "mbist"]
+reason = "outside pins, each sampled by the reset synchronizer of its own domain, and core_rst_n also by every channel's own; shift mode holds both inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "outside pin, sampled by the top's own two-stage synchronizer and by every channel's"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces the registers by scan flops before the power grid and stitches the top's chains after placement"
+
+[power]
+workload = "test=workload"
