@@ -84,6 +84,7 @@ unit                function
 ``pingpong``        two 256x64 single-port buffers, one filled while the other
                     drains
 ``profile_out``     composite profile stream, two bins per beat
+``register_slice``  stream register at the top's end of every channel stream
 ``top_mbist``       March test of the top's three macros, and the channels'
                     results combined
 ==================  ================================================================
@@ -109,9 +110,10 @@ clock          period     setup uncertainty  hold uncertainty    relation
 
 The constraints define ``reg_clk`` on its own port with its rising edges on
 those of ``core_clk`` and time the two clocks together. Paths between the two
-domains are therefore ordinary synchronous paths, with no synchronizers, and
-they get 0.3 ns more setup and hold uncertainty than the clocks alone (see
-Integration notes). A ``clock_mux`` wrapper at each clock root selects
+domains are therefore ordinary synchronous paths, with no synchronizers. They
+get 0.3 ns more uncertainty than the clocks alone (see Integration notes),
+which gives 0.822 ns of setup uncertainty from ``core_clk`` to ``reg_clk``,
+0.561 ns back, and 0.35 ns of hold uncertainty both ways. A ``clock_mux`` wrapper at each clock root selects
 ``scan_clk`` while ``test_mode`` is high. A channel has a single clock port,
 ``core_clk``, which carries ``scan_clk`` in shift mode.
 
@@ -159,9 +161,8 @@ height for halos and the 589 µm east of the column for the datapath. Data
 enters at the south pins, rises to the center banks, crosses the datapath and
 comes back down through the bin banks to the south pins.
 
-All channel pins are on the south edge, on Metal4. The channel has 216 signal
-pins, which take 415 µm of the edge at one pin every four Metal4 tracks
-(1.92 µm).
+All channel pins are on the south edge, facing the top's strip. The channel
+has 216 signal pins, which take 432 µm of the 1,373 µm edge at a 2 µm pitch.
 
 The 340,000 µm² estimate counts macro-input hold cells. The macro wrappers
 avoid them with falling-edge registers (see Timing budgets), so the first
@@ -192,11 +193,11 @@ spine.
 
 The spine carries the north pins of the descriptor, table-load and register
 interfaces, the AXI slave, and the weight table turned upright (118.78 x
-784.48 µm). Those interfaces have 303 pins, which take 291 µm of the spine at
-one pin every two Metal4 tracks (0.96 µm). The ping-pong buffers lie along the
-south edge at the centre, with the 67 profile pins between them and
-``profile_sum`` just above. The clock, reset and test pins are on the west
-edge, on Metal3.
+784.48 µm). Those interfaces have 303 pins, which must fit the 360 µm of the
+spine. At one pin on every second vertical track (0.96 µm) they take 291 µm.
+The ping-pong buffers lie along the south edge at the centre, with the 67
+profile pins between them and ``profile_sum`` just above. The 50 clock, reset
+and test pins are on the west edge.
 
 The top is bound by wires, not by area. Its strip and spine hold about
 2.4 mm² for 14,000 cells and 279,542 µm² of macros, while every stream that
@@ -433,3 +434,19 @@ The block's ``core_clk`` insertion is at most 5.1 ns, the same as the
 convolution engine's. If you feed both blocks from one point of the chip's
 tree, the registers on the two sides of the profile interface are clocked
 together, and its 3.9 ns budget holds as it stands.
+
+The constraints assume the following of the chip at the block's pins. If your
+chip drives a pin more weakly or loads it more heavily, the block must be timed
+again with your figures.
+
+=============================================  ============================================
+pins                                           assumed at the pin
+=============================================  ============================================
+every input                                    driven by a kit ``sg13g2_buf_4``
+every output                                   a load of 0.010 pF
+``core_rst_n``, ``reg_rst_n``, ``mbist_en``    asynchronous, with no timing to any clock
+``mbist_done``, ``mbist_fail``                 sampled by the chip's test logic within half
+                                               a core period (4.35 ns)
+``scan_in``, ``scan_out``, ``scan_en``,        driven 10 ns after a ``scan_clk`` edge and
+``test_mode``                                  strobed 10 ns before the next one
+=============================================  ============================================
