@@ -6,7 +6,8 @@ through it and recomputing its budgets against the statement of work and the
 kit's SRAM and cell data. Every finding came with a failing case. R1 to R9 come
 from the first review and R10 to R13 from a second review of the revised plan.
 All thirteen are fixed in the plan or the interface specification, and each
-row names the testbench run or sign-off check that covers it.
+row names the testbench run or sign-off check that covers it. A testbench run
+is selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +26,9 @@ row names the testbench run or sign-off check that covers it.
      - Loads and descriptors of one channel take effect in the order the top
        accepted them. A load waits for the center reads of every earlier
        descriptor, and a descriptor for the writes of every earlier load.
-     - A load replacing a row between two descriptors, with the earlier pulse
-       checked against the old records and the later one against the new. The
-       sustained workload loses no pulse time with loads active.
+     - ``loads``: a load replacing rows between two pulses, the earlier pulse
+       checked against the old records and the later one against the new.
+       ``workload``: loads active with no pulse time lost.
    * - R2
      - The bins are never cleared after power-up, a core reset or BIST. From an
        all-ones start every bin of the first composite profile is off by
@@ -36,8 +37,9 @@ row names the testbench run or sign-off check that covers it.
      - serious
      - After a core reset and after BIST, each channel writes zero to both bin
        banks (256 cycles) before it raises ``cdesc_ready``.
-     - A core reset in mid-accumulation and one in mid-readout, each followed
-       by a checked pulse. Gate-level runs from random and all-ones memory.
+     - ``core_reset``: a reset in mid-accumulation and one in mid-readout,
+       each followed by a checked pulse. Every run checks that ready rises only
+       after the bins can have been cleared.
    * - R3
      - Descriptors for one channel can fill ``desc_dist`` while that channel's
        readout waits at the four-way profile join. The block hangs when the
@@ -47,15 +49,15 @@ row names the testbench run or sign-off check that covers it.
      - Descriptors come pulse by pulse, one per channel in any order. An idle
        channel takes a zero-center descriptor and returns a zero profile.
        ``desc_dist`` holds one packet per channel.
-     - One zero-center channel beside three 128-center channels, with the
-       descriptors of each pulse in shuffled channel order.
+     - ``pulses``: one zero-center channel beside three 128-center channels,
+       with the descriptors of each pulse in shuffled channel order.
    * - R4
      - Bin index 512 wraps to bin 0 and −1 to bin 511, so a target near either
        end of the profile shows a false echo at the other end.
      - serious
      - ``range_split`` keeps the bin index signed and wide, and drops every
        update outside 0 to 511.
-     - Centers at bins −2, −1, 0, 510, 511 and 512.
+     - ``bins``: centers on bins −2, −1, 0, 510, 511 and 512, each counted.
    * - R5
      - A reset of one domain asserted asynchronously changes registers between
        clock edges while the other domain samples them over synchronous paths.
@@ -66,9 +68,9 @@ row names the testbench run or sign-off check that covers it.
        clock, both clocks run through reset, and recovery and removal are
        timed. The interface specification states what a load cut by a core
        reset leaves.
-     - Each reset alone in mid-traffic, with an access in the first cycle after
-       the reset ends. Sign-off timing shows recovery and removal met in every
-       mode.
+     - ``core_reset`` and ``reg_reset``: each reset alone in mid-traffic, with
+       an access in the first cycle after it ends. Sign-off timing of recovery
+       and removal in every mode.
    * - R6
      - ``BIST_EN`` has no timing arc, and the macros allow no access in the
        cycle before or after it changes. BIST started with traffic queued can
@@ -77,7 +79,8 @@ row names the testbench run or sign-off check that covers it.
      - serious
      - A BIST controller takes its macros only while the datapath is idle, with
        one idle cycle before and after ``BIST_EN`` changes on entry and exit.
-     - BIST after a core reset, passing, followed at once by a checked pulse.
+     - ``mbist``: BIST after a core reset, passing, then reloaded and checked
+       pulses.
    * - R7
      - A top clock tree balanced at the channel clock pins clocks the channel
        registers at least 0.9 ns after the top's registers at the slow corner,
@@ -96,8 +99,8 @@ row names the testbench run or sign-off check that covers it.
        The macro wrappers launch every input from a falling-edge register,
        which gives half a period of hold margin without delay cells. Bit masks
        are tied high.
-     - Placed and post-tree hold reports of the channel, and the utilization
-       script.
+     - Hold in sign-off timing of the channel at both corners, and the
+       utilization in the placed-design check.
    * - R9
      - With all channels in one orientation, the multiplier arrays of
        ``u_channel0`` and ``u_channel1`` lie about 460 to 520 µm from the
@@ -105,7 +108,7 @@ row names the testbench run or sign-off check that covers it.
      - minor
      - ``u_channel0`` and ``u_channel1`` are mirrored about the y axis, so the
        datapath of every channel lies over a tap.
-     - Per-rail IR map of the top under the power-virus run.
+     - Per-rail IR map of the top under ``workload``.
    * - R10
      - A load and a descriptor for one channel travel separate paths through
        the top, so the channel cannot tell which was accepted first. A pulse
@@ -116,17 +119,17 @@ row names the testbench run or sign-off check that covers it.
        channel descriptor packet and the channel load header carry the counts,
        and ``channel_ctrl`` orders by them (interface specification, Order of
        loads and descriptors).
-     - A load and a descriptor for one channel accepted in the same cycle and
-       in both orders, while the load bus is held by a load for another
-       channel.
+     - ``loads``: a load header and a descriptor of one channel accepted in
+       the same cycle, and a load accepted while that channel's next
+       descriptor waits in the top. The run fails unless each case occurs.
    * - R11
      - The plan did not say when a load of several beats counts as accepted. A
        descriptor accepted during the load can read only part of it.
      - serious
      - A load is accepted with its header beat. Descriptors accepted after it
        wait until its last record is written.
-     - A descriptor accepted in the middle of a load, checked against all of
-       that load's records.
+     - ``loads``: a descriptor accepted in the middle of a 256-record load,
+       checked against all of that load's records.
    * - R12
      - Paths between ``core_clk`` and ``reg_clk`` had no allowance for skew
        between the two clock pins. If ``reg_clk`` arrives late, a path from
@@ -144,6 +147,6 @@ row names the testbench run or sign-off check that covers it.
      - BIST starts only after a core reset. ``mbist_en`` is sampled once and
        must be stable from four cycles before the release. BIST runs before
        any stream port becomes ready.
-     - ``mbist_en`` changed in mid-traffic with no effect, and BIST after a
-       core reset with every ready low until ``mbist_done`` and the bins are
-       cleared.
+     - ``mbist``: ``mbist_en`` raised in mid-traffic with no effect, then BIST
+       after a core reset with every ready low until ``mbist_done`` rises and
+       the bins are cleared.
