@@ -26,9 +26,9 @@ is selected with ``+test=NAME``.
      - Loads and descriptors of one channel take effect in the order the top
        accepted them. A load waits for the center reads of every earlier
        descriptor, and a descriptor for the writes of every earlier load.
-     - ``loads``: a load replacing rows between two pulses, the earlier pulse
-       checked against the old records and the later one against the new.
-       ``workload``: loads active with no pulse time lost.
+     - ``loads`` replaces rows between two pulses and checks the earlier pulse
+       against the old records and the later one against the new. ``workload``
+       keeps loads active and measures the pulse time.
    * - R2
      - The bins are never cleared after power-up, a core reset or BIST. From an
        all-ones start every bin of the first composite profile is off by
@@ -37,8 +37,8 @@ is selected with ``+test=NAME``.
      - serious
      - After a core reset and after BIST, each channel writes zero to both bin
        banks (256 cycles) before it raises ``cdesc_ready``.
-     - ``core_reset``: a reset in mid-accumulation and one in mid-readout,
-       each followed by a checked pulse. Every run checks that ready rises only
+     - ``core_reset`` resets in mid-accumulation and in mid-readout, each time
+       followed by a checked pulse. Every run checks that ready rises only
        after the bins can have been cleared.
    * - R3
      - Descriptors for one channel can fill ``desc_dist`` while that channel's
@@ -49,15 +49,16 @@ is selected with ``+test=NAME``.
      - Descriptors come pulse by pulse, one per channel in any order. An idle
        channel takes a zero-center descriptor and returns a zero profile.
        ``desc_dist`` holds one packet per channel.
-     - ``pulses``: one zero-center channel beside three 128-center channels,
-       with the descriptors of each pulse in shuffled channel order.
+     - ``pulses`` plays one zero-center channel beside three 128-center
+       channels, with the descriptors of each pulse in shuffled channel order.
    * - R4
      - Bin index 512 wraps to bin 0 and −1 to bin 511, so a target near either
        end of the profile shows a false echo at the other end.
      - serious
      - ``range_split`` keeps the bin index signed and wide, and drops every
        update outside 0 to 511.
-     - ``bins``: centers on bins −2, −1, 0, 510, 511 and 512, each counted.
+     - ``bins`` places centers on bins −2, −1, 0, 510, 511 and 512, and fails
+       if any of them is missed.
    * - R5
      - A reset of one domain asserted asynchronously changes registers between
        clock edges while the other domain samples them over synchronous paths.
@@ -68,9 +69,9 @@ is selected with ``+test=NAME``.
        clock, both clocks run through reset, and recovery and removal are
        timed. The interface specification states what a load cut by a core
        reset leaves.
-     - ``core_reset`` and ``reg_reset``: each reset alone in mid-traffic, with
-       an access in the first cycle after it ends. Sign-off timing of recovery
-       and removal in every mode.
+     - ``core_reset`` and ``reg_reset`` apply each reset alone in mid-traffic,
+       with an access in the first cycle after it ends. Sign-off timing covers
+       recovery and removal in every mode.
    * - R6
      - ``BIST_EN`` has no timing arc, and the macros allow no access in the
        cycle before or after it changes. BIST started with traffic queued can
@@ -79,8 +80,8 @@ is selected with ``+test=NAME``.
      - serious
      - A BIST controller takes its macros only while the datapath is idle, with
        one idle cycle before and after ``BIST_EN`` changes on entry and exit.
-     - ``mbist``: BIST after a core reset, passing, then reloaded and checked
-       pulses.
+     - ``mbist`` runs BIST after a core reset, expects it to pass, then
+       reloads the memories and checks the following pulses.
    * - R7
      - A top clock tree balanced at the channel clock pins clocks the channel
        registers at least 0.9 ns after the top's registers at the slow corner,
@@ -119,7 +120,7 @@ is selected with ``+test=NAME``.
        channel descriptor packet and the channel load header carry the counts,
        and ``channel_ctrl`` orders by them (interface specification, Order of
        loads and descriptors).
-     - ``loads``: a load header and a descriptor of one channel accepted in
+     - ``loads`` has a load header and a descriptor of one channel accepted in
        the same cycle, and a load accepted while that channel's next
        descriptor waits in the top. The run fails unless each case occurs.
    * - R11
@@ -128,8 +129,8 @@ is selected with ``+test=NAME``.
      - serious
      - A load is accepted with its header beat. Descriptors accepted after it
        wait until its last record is written.
-     - ``loads``: a descriptor accepted in the middle of a 256-record load,
-       checked against all of that load's records.
+     - ``loads`` accepts a descriptor in the middle of a 256-record load and
+       checks it against all of that load's records.
    * - R12
      - Paths between ``core_clk`` and ``reg_clk`` had no allowance for skew
        between the two clock pins. If ``reg_clk`` arrives late, a path from
@@ -147,6 +148,6 @@ is selected with ``+test=NAME``.
      - BIST starts only after a core reset. ``mbist_en`` is sampled once and
        must be stable from four cycles before the release. BIST runs before
        any stream port becomes ready.
-     - ``mbist``: ``mbist_en`` raised in mid-traffic with no effect, then BIST
-       after a core reset with every ready low until ``mbist_done`` rises and
-       the bins are cleared.
+     - ``mbist`` raises ``mbist_en`` in mid-traffic and expects no effect,
+       then runs BIST after a core reset and checks that every ready stays low
+       until ``mbist_done`` rises and the bins are cleared.
