@@ -248,7 +248,8 @@ Power and IR drop
 
 The chip feeds the block through five VDD and five VSS taps on TopMetal2, at
 x = W(2i+1)/10 for i = 0 to 4, each a VDD and VSS pair at mid-height. These
-taps are the power sources for sign-off.
+taps are the power sources for sign-off. The grid layers of each level are
+given under Floorplan, Layers.
 
 The specification's limit is a static drop of 2% per rail (24 mV at 1.2 V) at
 1.25 times power-virus power. Drop scales with current, so at the workload's
