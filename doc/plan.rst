@@ -113,16 +113,18 @@ those of ``core_clk`` and time the two clocks together. Paths between the two
 domains are therefore ordinary synchronous paths, with no synchronizers. They
 get 0.3 ns more uncertainty than the clocks alone (see Integration notes),
 which gives 0.822 ns of setup uncertainty from ``core_clk`` to ``reg_clk``,
-0.561 ns back, and 0.35 ns of hold uncertainty both ways. A ``clock_mux`` wrapper at each clock root selects
-``scan_clk`` while ``test_mode`` is high. A channel has a single clock port,
-``core_clk``, which carries ``scan_clk`` in shift mode.
+0.561 ns back, and 0.35 ns of hold uncertainty both ways. A ``clock_mux``
+wrapper at each clock root selects ``scan_clk`` while ``test_mode`` is high. A
+channel has a single clock port, ``core_clk``, which carries ``scan_clk`` in
+shift mode.
 
 =========  ============================================  ======================  ===============================
 mode       case analysis                                 clocks                  use
 =========  ============================================  ======================  ===============================
 ``func``   ``test_mode`` = 0, ``scan_en`` = 0,           ``core_clk``,           normal operation
            ``mbist_en`` = 0                              ``reg_clk``
-``shift``  ``test_mode`` = 1, ``scan_en`` = 1            ``scan_clk``            shift through all 20 chains
+``shift``  ``test_mode`` = 1, ``scan_en`` = 1,           ``scan_clk``            shift through all 20 chains
+           both resets inactive
 ``mbist``  ``test_mode`` = 0, ``scan_en`` = 0,           ``core_clk``,           memory BIST at speed
            ``mbist_en`` = 1                              ``reg_clk``
 =========  ============================================  ======================  ===============================
