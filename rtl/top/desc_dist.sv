@@ -46,6 +46,7 @@ module desc_dist (
   logic [3:0]   offer;
   logic [3:0]   send;
   logic [1:0]   send_channel;
+  logic [3:0]   bus_valid;
   logic [63:0]  bus_data;
   logic         bus_last;
   logic [3:0][15:0] desc_count;
@@ -138,8 +139,9 @@ module desc_dist (
     end
   end
 
-  // Pick the lowest channel whose slice is free
-  assign offer = slot_valid & slice_ready;
+  // Pick the lowest channel whose slice is free. A channel with a beat on the
+  // bus is skipped, so every bus beat finds its slice ready a cycle later.
+  assign offer = slot_valid & slice_ready & ~bus_valid;
 
   always_comb begin
     send_channel = 2'd0;
@@ -217,9 +219,19 @@ module desc_dist (
 
   end
 
-  // Shared bus to the channel slices
-  assign bus_data = beats[send_channel];
-  assign bus_last = beat_count[send_channel] == 2'd3;
+  // Register the shared bus, so the strip crossing starts at a flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_valid <= 4'd0;
+    end else begin
+      bus_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bus_data <= beats[send_channel];
+    bus_last <= beat_count[send_channel] == 2'd3;
+  end
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_slice
     register_slice #(
@@ -229,7 +241,7 @@ module desc_dist (
       .clk        (clk),
       .rst_n      (rst_n),
       .test_enable(test_enable),
-      .in_valid   (send[channel]),
+      .in_valid   (bus_valid[channel]),
       .in_ready   (slice_ready[channel]),
       .in_data    ({bus_last, bus_data}),
       .out_valid  (cdesc_valid[channel]),
