@@ -42,8 +42,6 @@ module axil_regs (
 );
 
   localparam logic [31:0] IDENTIFIER = 32'h5353_5001;
-  localparam logic [1:0]  OKAY       = 2'b00;
-  localparam logic [1:0]  SLVERR     = 2'b10;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -84,7 +82,8 @@ module axil_regs (
     end
   end
 
-  // Decode the captured access
+  // Decode the captured access. A window access without a ready core answers
+  // SLVERR (2'b10), every other access OKAY.
   assign window        = address[11];
   assign window_error  = window & ~core_ready;
   assign window_access = window & core_ready & (~write | address[2]);
@@ -122,7 +121,7 @@ module axil_regs (
       s_axil_arready <= 1'b0;
       s_axil_bvalid  <= 1'b0;
       s_axil_rvalid  <= 1'b0;
-      response       <= OKAY;
+      response       <= 2'b00;
       weight_request <= 1'b0;
     end else begin
       case (state)
@@ -150,7 +149,7 @@ module axil_regs (
           end else begin
             s_axil_bvalid <= write;
             s_axil_rvalid <= ~write;
-            response      <= window_error ? SLVERR : OKAY;
+            response      <= {window_error, 1'b0};
             state         <= RESPOND;
           end
         end
@@ -158,7 +157,7 @@ module axil_regs (
           if (~core_ready | (weight_request & weight_acknowledge)) begin
             s_axil_bvalid  <= write;
             s_axil_rvalid  <= ~write;
-            response       <= core_ready ? OKAY : SLVERR;
+            response       <= {window_error, 1'b0};
             weight_request <= 1'b0;
             state          <= RESPOND;
           end else begin

@@ -241,7 +241,9 @@ module ssp_top (
     .mbist_done (channel_done[3]),
     .mbist_fail (channel_fail[3])
   );
-  // Register file
+  // Register file. It reads the core's status and count directly, and the core
+  // reads the carrier steps directly. The two clocks share rising edges, so
+  // these are ordinary timed paths.
   axil_regs u_axil_regs (
     .clk               (reg_clock),
     .rst_n             (reg_reset_n),
