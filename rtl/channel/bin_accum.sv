@@ -33,15 +33,15 @@ module bin_accum (
   logic             written_valid;
   logic [7:0]       written_address;
   logic [1:0][31:0] written_data;
-  logic [2:0]       match;
+  logic [1:0]       match;
   logic [31:0]      previous;
 
   // Read the bin as the update leaves the range split
   assign read_enable = update_valid & advance;
   assign read_address = update_address;
 
-  // Writes still in flight when the read data returns two cycles later:
-  // one in the bank's write register and two older ones that the bank may not show yet
+  // A bank takes at most one update every two cycles. The two previous updates may still
+  // be in flight when the read data returns, so compare against them a cycle ahead.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_stage <= '0;
@@ -50,9 +50,8 @@ module bin_accum (
     end else begin
       valid_stage <= {valid_stage[1:0], read_enable};
       written_valid <= bank_write_enable;
-      match[0] <= valid_stage[2] & (address_stage[2] == address_stage[1]);
-      match[1] <= bank_write_enable & (bank_write_address == address_stage[1]);
-      match[2] <= written_valid & (written_address == address_stage[1]);
+      match[0] <= bank_write_enable & (bank_write_address == address_stage[1]);
+      match[1] <= written_valid & (written_address == address_stage[1]);
     end
   end
 
@@ -66,10 +65,8 @@ module bin_accum (
   // Forward the newest value in flight, else take the bank
   always_comb begin
     if (match[0]) begin
-      previous = bank_write_data;
-    end else if (match[1]) begin
       previous = written_data[0];
-    end else if (match[2]) begin
+    end else if (match[1]) begin
       previous = written_data[1];
     end else begin
       previous = read_data;

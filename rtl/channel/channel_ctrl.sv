@@ -50,7 +50,7 @@ module channel_ctrl
 );
 
   // Cycles from a pulse start to its first update leaving the range split
-  localparam int FETCH_TO_UPDATE = CENTER_CYCLES + 23;
+  localparam int FETCH_TO_UPDATE = CENTER_CYCLES + 25;
 
   // Reads the readout must have decided before the next pulse may start. A readout stall
   // freezes the datapath three cycles later, so the readout's last read must be decided at

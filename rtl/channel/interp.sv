@@ -20,11 +20,10 @@ module interp
   input  logic               lower_bank,
   input  logic [23:0]        range_offset,
 
-  // Blended center
+  // Blended center, I with the range and Q a cycle later
   output logic               blend_valid,
   output logic               blend_last,
-  output logic signed [15:0] blend_i,
-  output logic signed [15:0] blend_q,
+  output logic signed [15:0] blend_value,
   output logic signed [28:0] blend_range
 );
 
@@ -46,6 +45,7 @@ module interp
   logic [41:0] total_range;
   logic total_valid;
   logic total_last;
+  logic signed [15:0] held_q;
 
   clock_gate u_clock_gate (
     .clk        (clk),
@@ -64,12 +64,13 @@ module interp
 
     // Select record field and weight for this slot
     always_comb begin
-      logic [63:0] record;
+      logic [55:0] record;
+      record = '0;
       operand = '0;
       weight = '0;
       for (int slot = 0; slot < CENTER_CYCLES; slot++) begin
         if (record_slot == 2'(slot)) begin
-          record = (pair_bank(slot * M + multiplier) == 1) ? record_data[1] : record_data[0];
+          record = (pair_bank(slot * M + multiplier) == 1) ? record_data[1][55:0] : record_data[0][55:0];
           case (pair_field(slot * M + multiplier))
             0: operand = OPERAND_WIDTH'($signed(record[15:0]));
             1: operand = OPERAND_WIDTH'($signed(record[31:16]));
@@ -152,8 +153,8 @@ module interp
 
   // Scale, saturate and add the range offset
   always_ff @(posedge gated_clk) begin
-    blend_i <= saturate16(40'(total_i >>> 15));
-    blend_q <= saturate16(40'(total_q >>> 15));
+    blend_value <= total_valid ? saturate16(40'(total_i >>> 15)) : held_q;
+    held_q <= saturate16(40'(total_q >>> 15));
     blend_range <= $signed({2'b00, total_range[41:15]}) + 29'($signed(range_offset));
   end
 

@@ -18,7 +18,7 @@ module phase_gen
   input  logic [15:0]        carrier_step,
   input  logic [15:0]        doppler_phase,
 
-  // Cosine and sine of the phase
+  // Cosine and sine of the phase, held until the next center
   output logic               phase_valid,
   output logic               phase_last,
   output logic signed [15:0] cosine,
@@ -26,18 +26,26 @@ module phase_gen
 );
 
   localparam int STAGES = 10;
-  localparam int ROTATION_STAGES = 7;
+
+  // Each folded stage runs four iterations over two cycles, since centers come at most every two cycles
+  localparam int FOLDED_STAGES = 3;
 
   logic gated_clk;
   logic [15:0] phase;
   logic [STAGES-1:0] valid_stage;
   logic [STAGES-1:0] last_stage;
-  logic signed [ROTATION_STAGES-1:0][16:0] x_stage;
-  logic signed [ROTATION_STAGES-1:0][16:0] y_stage;
-  logic signed [ROTATION_STAGES-1:0][16:0] z_stage;
-  logic [ROTATION_STAGES-1:0][1:0] quadrant_stage;
+  logic signed [FOLDED_STAGES:0][16:0] x_stage;
+  logic signed [FOLDED_STAGES:0][16:0] y_stage;
+  logic signed [FOLDED_STAGES:0][16:0] z_stage;
+  logic [FOLDED_STAGES:0][1:0] quadrant_stage;
   logic signed [16:0] x_last;
   logic signed [16:0] y_last;
+  logic signed [16:0] z_last;
+  logic signed [16:0] x_final;
+  logic signed [16:0] y_final;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [16:0] z_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [15:0] cosine_first;
   logic signed [15:0] sine_first;
 
@@ -63,17 +71,19 @@ module phase_gen
     endcase
   endfunction
 
-  // One rotation toward z = 0
-  function automatic logic [50:0] cordic_iteration(
+  // One rotation toward z = 0, with x and y already shifted by k
+  function automatic logic [50:0] cordic_step(
     input logic signed [16:0] x,
     input logic signed [16:0] y,
     input logic signed [16:0] z,
-    input int k
+    input logic signed [16:0] x_shifted,
+    input logic signed [16:0] y_shifted,
+    input logic signed [16:0] angle
   );
     if (z >= 0) begin
-      return {x - (y >>> k), y + (x >>> k), z - arc_tangent(k)};
+      return {x - y_shifted, y + x_shifted, z - angle};
     end
-    return {x + (y >>> k), y - (x >>> k), z + arc_tangent(k)};
+    return {x + y_shifted, y - x_shifted, z + angle};
   endfunction
 
   clock_gate u_clock_gate (
@@ -103,53 +113,78 @@ module phase_gen
     logic signed [16:0] x;
     logic signed [16:0] y;
     logic signed [16:0] z;
-    {x, y, z} = cordic_iteration(17'sd19898, 17'sd0, $signed({1'b0, phase[13:0], 2'b00}), 0);
-    {x, y, z} = cordic_iteration(x, y, z, 1);
-    {x_stage[0], y_stage[0], z_stage[0]} <= cordic_iteration(x, y, z, 2);
+    x = 17'sd19898;
+    y = 17'sd0;
+    z = $signed({1'b0, phase[13:0], 2'b00});
+    for (int k = 0; k < 3; k++) begin
+      {x, y, z} = cordic_step(x, y, z, x >>> k, y >>> k, arc_tangent(k));
+    end
+    x_stage[0] <= x;
+    y_stage[0] <= y;
+    z_stage[0] <= z;
     quadrant_stage[0] <= phase[15:14];
   end
 
-  // Two iterations a stage
-  for (genvar stage = 1; stage < ROTATION_STAGES; stage++) begin : g_rotation
+  // Folded stages, iterations 4s-1 and 4s in the first cycle, 4s+1 and 4s+2 in the second
+  for (genvar stage = 1; stage <= FOLDED_STAGES; stage++) begin : g_folded
+    localparam int FIRST = 4 * stage - 1;
+
+    logic second;
+    logic signed [16:0] x_in;
+    logic signed [16:0] y_in;
+    logic signed [16:0] z_in;
+    logic signed [16:0] x_mid;
+    logic signed [16:0] y_mid;
+    logic signed [16:0] z_mid;
+
+    assign second = valid_stage[2 * stage + 1];
+    assign x_in = second ? x_stage[stage] : x_stage[stage-1];
+    assign y_in = second ? y_stage[stage] : y_stage[stage-1];
+    assign z_in = second ? z_stage[stage] : z_stage[stage-1];
+
+    assign {x_mid, y_mid, z_mid} = cordic_step(x_in, y_in, z_in,
+                                               second ? x_in >>> (FIRST + 2) : x_in >>> FIRST,
+                                               second ? y_in >>> (FIRST + 2) : y_in >>> FIRST,
+                                               second ? arc_tangent(FIRST + 2) : arc_tangent(FIRST));
+
     always_ff @(posedge gated_clk) begin
-      logic signed [16:0] x;
-      logic signed [16:0] y;
-      logic signed [16:0] z;
-      {x, y, z} = cordic_iteration(x_stage[stage-1], y_stage[stage-1], z_stage[stage-1], 2 * stage + 1);
-      {x_stage[stage], y_stage[stage], z_stage[stage]} <= cordic_iteration(x, y, z, 2 * stage + 2);
-      quadrant_stage[stage] <= quadrant_stage[stage-1];
+      {x_stage[stage], y_stage[stage], z_stage[stage]} <= cordic_step(x_mid, y_mid, z_mid,
+                                                            second ? x_mid >>> (FIRST + 3) : x_mid >>> (FIRST + 1),
+                                                            second ? y_mid >>> (FIRST + 3) : y_mid >>> (FIRST + 1),
+                                                            second ? arc_tangent(FIRST + 3) : arc_tangent(FIRST + 1));
+      quadrant_stage[stage] <= second ? quadrant_stage[stage] : quadrant_stage[stage-1];
     end
   end
 
   // Last iteration, saturation and quadrant
-  always_comb begin
-    logic signed [16:0] z_unused;
-    {x_last, y_last, z_unused} = cordic_iteration(x_stage[ROTATION_STAGES-1], y_stage[ROTATION_STAGES-1],
-                                                  z_stage[ROTATION_STAGES-1], 15);
-  end
-
-  assign cosine_first = saturate16(40'(x_last));
-  assign sine_first = saturate16(40'(y_last));
+  assign x_last = x_stage[FOLDED_STAGES];
+  assign y_last = y_stage[FOLDED_STAGES];
+  assign z_last = z_stage[FOLDED_STAGES];
+  assign {x_final, y_final, z_unused} = cordic_step(x_last, y_last, z_last, x_last >>> 15, y_last >>> 15, arc_tangent(15));
+  assign cosine_first = saturate16(40'(x_final));
+  assign sine_first = saturate16(40'(y_final));
 
   always_ff @(posedge gated_clk) begin
-    case (quadrant_stage[ROTATION_STAGES-1])
-      2'd0: begin
-        cosine <= cosine_first;
-        sine <= sine_first;
-      end
-      2'd1: begin
-        cosine <= -sine_first;
-        sine <= cosine_first;
-      end
-      2'd2: begin
-        cosine <= -cosine_first;
-        sine <= -sine_first;
-      end
-      default: begin
-        cosine <= sine_first;
-        sine <= -cosine_first;
-      end
-    endcase
+    if (valid_stage[STAGES-2]) begin
+      case (quadrant_stage[FOLDED_STAGES])
+        2'd0: begin
+          cosine <= cosine_first;
+          sine <= sine_first;
+        end
+        2'd1: begin
+          cosine <= -sine_first;
+          sine <= cosine_first;
+        end
+        2'd2: begin
+          cosine <= -cosine_first;
+          sine <= -sine_first;
+        end
+        default: begin
+          cosine <= sine_first;
+          sine <= -cosine_first;
+        end
+      endcase
+    end
   end
 
   // Stage tags

@@ -7,22 +7,20 @@ module rotate (
   input  logic               advance,
   input  logic               datapath_enable,
 
-  // Blended amplitude and gain
-  input  logic signed [15:0] blend_i,
-  input  logic signed [15:0] blend_q,
+  // Blended I, then Q a cycle later
+  input  logic signed [15:0] blend_value,
   input  logic [15:0]        gain,
 
-  // Phase, ten cycles after the blend
+  // Phase, ten cycles after the blended I
   input  logic               phase_valid,
   input  logic               phase_last,
   input  logic signed [15:0] cosine,
   input  logic signed [15:0] sine,
 
-  // Rotated amplitude
+  // Rotated I, then Q a cycle later
   output logic               rotate_valid,
   output logic               rotate_last,
-  output logic signed [15:0] rotate_i,
-  output logic signed [15:0] rotate_q
+  output logic signed [15:0] rotate_value
 );
 
   import ssp_pkg::saturate16;
@@ -31,18 +29,15 @@ module rotate (
   localparam int HOLD_STAGES = 7;
 
   logic gated_clk;
-  logic signed [31:0] gain_i_product;
-  logic signed [31:0] gain_q_product;
-  logic signed [HOLD_STAGES:0][15:0] gained_i;
-  logic signed [HOLD_STAGES:0][15:0] gained_q;
-  logic signed [31:0] i_cosine;
-  logic signed [31:0] q_sine;
-  logic signed [31:0] i_sine;
-  logic signed [31:0] q_cosine;
-  logic signed [32:0] rotated_i;
-  logic signed [32:0] rotated_q;
-  logic [2:0] valid_stage;
-  logic [2:0] last_stage;
+  logic signed [31:0] gain_product;
+  logic signed [HOLD_STAGES:0][15:0] gained;
+  logic signed [15:0] cosine_operand;
+  logic signed [15:0] sine_operand;
+  logic signed [31:0] real_sum;
+  logic signed [31:0] imaginary_sum;
+  logic signed [15:0] held_q;
+  logic [3:0] valid_stage;
+  logic [3:0] last_stage;
 
   clock_gate u_clock_gate (
     .clk        (clk),
@@ -51,52 +46,41 @@ module rotate (
     .gated_clk  (gated_clk)
   );
 
-  // Gain
+  // Gain, I then Q
   pipelined_multiplier #(
     .A_WIDTH      (16),
     .B_WIDTH      (16),
     .B_SIGNED     (1'b0),
     .PRODUCT_WIDTH(32)
-  ) u_gain_i (
+  ) u_gain (
     .clk    (gated_clk),
-    .a      (blend_i),
+    .a      (blend_value),
     .b      (gain),
     .addend (32'sd16384),
-    .product(gain_i_product)
-  );
-
-  pipelined_multiplier #(
-    .A_WIDTH      (16),
-    .B_WIDTH      (16),
-    .B_SIGNED     (1'b0),
-    .PRODUCT_WIDTH(32)
-  ) u_gain_q (
-    .clk    (gated_clk),
-    .a      (blend_q),
-    .b      (gain),
-    .addend (32'sd16384),
-    .product(gain_q_product)
+    .product(gain_product)
   );
 
   always_ff @(posedge gated_clk) begin
-    gained_i[0] <= saturate16(40'(gain_i_product >>> 15));
-    gained_q[0] <= saturate16(40'(gain_q_product >>> 15));
-    gained_i[HOLD_STAGES:1] <= gained_i[HOLD_STAGES-1:0];
-    gained_q[HOLD_STAGES:1] <= gained_q[HOLD_STAGES-1:0];
+    gained[0] <= saturate16(40'(gain_product >>> 15));
+    gained[HOLD_STAGES:1] <= gained[HOLD_STAGES-1:0];
   end
 
-  // Complex rotation
+  // Rotate, accumulating I * cos - Q * sin and I * sin + Q * cos over two cycles.
+  // The sine is never -32768, so its negation fits.
+  assign cosine_operand = phase_valid ? cosine : -sine;
+  assign sine_operand = phase_valid ? sine : cosine;
+
   pipelined_multiplier #(
     .A_WIDTH      (16),
     .B_WIDTH      (16),
     .B_SIGNED     (1'b1),
     .PRODUCT_WIDTH(32)
-  ) u_i_cosine (
+  ) u_real (
     .clk    (gated_clk),
-    .a      (gained_i[HOLD_STAGES]),
-    .b      (cosine),
-    .addend (32'sd16384),
-    .product(i_cosine)
+    .a      (gained[HOLD_STAGES]),
+    .b      (cosine_operand),
+    .addend (valid_stage[0] ? 32'sd16384 : real_sum),
+    .product(real_sum)
   );
 
   pipelined_multiplier #(
@@ -104,46 +88,18 @@ module rotate (
     .B_WIDTH      (16),
     .B_SIGNED     (1'b1),
     .PRODUCT_WIDTH(32)
-  ) u_q_sine (
+  ) u_imaginary (
     .clk    (gated_clk),
-    .a      (gained_q[HOLD_STAGES]),
-    .b      (sine),
-    .addend (32'sd0),
-    .product(q_sine)
+    .a      (gained[HOLD_STAGES]),
+    .b      (sine_operand),
+    .addend (valid_stage[0] ? 32'sd16384 : imaginary_sum),
+    .product(imaginary_sum)
   );
 
-  pipelined_multiplier #(
-    .A_WIDTH      (16),
-    .B_WIDTH      (16),
-    .B_SIGNED     (1'b1),
-    .PRODUCT_WIDTH(32)
-  ) u_i_sine (
-    .clk    (gated_clk),
-    .a      (gained_i[HOLD_STAGES]),
-    .b      (sine),
-    .addend (32'sd16384),
-    .product(i_sine)
-  );
-
-  pipelined_multiplier #(
-    .A_WIDTH      (16),
-    .B_WIDTH      (16),
-    .B_SIGNED     (1'b1),
-    .PRODUCT_WIDTH(32)
-  ) u_q_cosine (
-    .clk    (gated_clk),
-    .a      (gained_q[HOLD_STAGES]),
-    .b      (cosine),
-    .addend (32'sd0),
-    .product(q_cosine)
-  );
-
-  assign rotated_i = 33'(i_cosine) - 33'(q_sine);
-  assign rotated_q = 33'(i_sine) + 33'(q_cosine);
-
+  // Saturate, sending Q a cycle after I
   always_ff @(posedge gated_clk) begin
-    rotate_i <= saturate16(40'(rotated_i >>> 15));
-    rotate_q <= saturate16(40'(rotated_q >>> 15));
+    rotate_value <= valid_stage[2] ? saturate16(40'(real_sum >>> 15)) : held_q;
+    held_q <= saturate16(40'(imaginary_sum >>> 15));
   end
 
   // Stage tags
@@ -152,12 +108,12 @@ module rotate (
       valid_stage <= '0;
       last_stage <= '0;
     end else if (advance) begin
-      valid_stage <= {valid_stage[1:0], phase_valid};
-      last_stage <= {last_stage[1:0], phase_last};
+      valid_stage <= {valid_stage[2:0], phase_valid};
+      last_stage <= {last_stage[2:0], phase_last};
     end
   end
 
-  assign rotate_valid = valid_stage[2];
-  assign rotate_last = last_stage[2];
+  assign rotate_valid = valid_stage[3];
+  assign rotate_last = last_stage[3];
 
 endmodule

@@ -69,8 +69,7 @@ module ssp_channel (
   // Datapath
   logic               blend_valid;
   logic               blend_last;
-  logic signed [15:0] blend_i;
-  logic signed [15:0] blend_q;
+  logic signed [15:0] blend_value;
   logic signed [28:0] blend_range;
   logic               phase_valid;
   logic               phase_last;
@@ -78,8 +77,7 @@ module ssp_channel (
   logic signed [15:0] sine;
   logic               rotate_valid;
   logic               rotate_last;
-  logic signed [15:0] rotate_i;
-  logic signed [15:0] rotate_q;
+  logic signed [15:0] rotate_value;
   logic [1:0]         update_valid;
   logic [1:0][7:0]    update_address;
   logic [1:0][15:0]   update_i;
@@ -218,8 +216,7 @@ module ssp_channel (
     .range_offset   (range_offset),
     .blend_valid    (blend_valid),
     .blend_last     (blend_last),
-    .blend_i        (blend_i),
-    .blend_q        (blend_q),
+    .blend_value    (blend_value),
     .blend_range    (blend_range)
   );
 
@@ -246,8 +243,7 @@ module ssp_channel (
     .scan_en        (scan_en),
     .advance        (advance),
     .datapath_enable(datapath_enable),
-    .blend_i        (blend_i),
-    .blend_q        (blend_q),
+    .blend_value    (blend_value),
     .gain           (gain),
     .phase_valid    (phase_valid),
     .phase_last     (phase_last),
@@ -255,8 +251,7 @@ module ssp_channel (
     .sine           (sine),
     .rotate_valid   (rotate_valid),
     .rotate_last    (rotate_last),
-    .rotate_i       (rotate_i),
-    .rotate_q       (rotate_q)
+    .rotate_value   (rotate_value)
   );
 
   range_split u_split (
@@ -268,8 +263,7 @@ module ssp_channel (
     .blend_range    (blend_range),
     .rotate_valid   (rotate_valid),
     .rotate_last    (rotate_last),
-    .rotate_i       (rotate_i),
-    .rotate_q       (rotate_q),
+    .rotate_value   (rotate_value),
     .update_valid   (update_valid),
     .update_address (update_address),
     .update_i       (update_i),
