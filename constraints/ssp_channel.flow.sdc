@@ -15,3 +15,8 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode scan_en}]
 # The pin is asynchronous and feeds only its synchronizer, so it gets the same bound as the core reset.
 set_max_delay -ignore_clock_latency [expr {0.6 * 8.695}] -from [get_ports mbist_en]
 set_false_path -hold -from [get_ports mbist_en]
+
+# Clock the asynchronous pins for the flow's checks
+# OpenSTA reports an endpoint that only set_max_delay reaches as unconstrained. A zero input delay clears that
+# report, while the bounds above still set the timing of these paths.
+set_input_delay {*}$core_outside 0.0 [get_ports {core_rst_n mbist_en}]

@@ -9,6 +9,10 @@ related_clocks = [["core_clk", "reg_clk"]]
 # The four hardened channels make every tool run longer
 patience = 4
 
+# The channel's views; an early run can point this at views of the placed channel
+[vars]
+channel = "build/ssp_channel/results/ihp-sg13g2/ssp_channel/base"
+
 [files]
 synth = "build/ssp_top/results/ihp-sg13g2/ssp_top/base/1_2_yosys.v"
 odb = "build/ssp_top/results/ihp-sg13g2/ssp_top/base/6_final.odb"
@@ -66,9 +70,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Hardened channel
 [[macro]]
 name = "ssp_channel"
-lef = "build/ssp_channel/results/ihp-sg13g2/ssp_channel/base/ssp_channel.lef"
-gds = "build/ssp_channel/results/ihp-sg13g2/ssp_channel/base/6_final.gds"
-lib = { slow = "build/ssp_channel/results/ihp-sg13g2/ssp_channel/base/ssp_channel_slow.lib", typical = "build/ssp_channel/results/ihp-sg13g2/ssp_channel/base/ssp_channel_typ.lib", fast = "build/ssp_channel/results/ihp-sg13g2/ssp_channel/base/ssp_channel_fast.lib" }
+lef = "$channel/ssp_channel.lef"
+gds = "$channel/6_final.gds"
+lib = { slow = "$channel/ssp_channel_slow.lib", typical = "$channel/ssp_channel_typ.lib", fast = "$channel/ssp_channel_fast.lib" }
 
 # Asynchronous inputs
 [[crossing]]
