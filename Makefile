@@ -1,0 +1,141 @@
+# Yellowthroat-SSP build
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 4
+BUILD := $(CURDIR)/build
+
+export FLOW_HOME PDK_ROOT
+export TMPDIR := /tmp
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := ssp_top-place
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+
+results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+openroad = openroad -exit -no_splash -threads $(NUM_CORES)
+
+.PHONY: FORCE
+
+# Stage inputs
+rtl_common = rtl/ssp_pkg.sv $(wildcard rtl/common/*.sv)
+floorplan_common = flow/lib/pnr.mk $(addprefix flow/lib/,tracks.tcl fastroute.tcl rows.tcl scan.tcl supply.tcl)
+place_common = $(addprefix flow/lib/,stitch.tcl connect.tcl)
+
+ssp_channel_synth = $(rtl_common) $(wildcard rtl/channel/*.sv) flow/lib/synth.mk flow/ssp_channel/config.mk \
+  $(addprefix constraints/ssp_channel.,flow.sdc func.sdc common.sdc)
+ssp_channel_floorplan = $(floorplan_common) $(addprefix flow/ssp_channel/,floorplan.mk floorplan.tcl pdn.tcl)
+ssp_channel_place = $(place_common) $(wildcard $(addprefix flow/ssp_channel/,pins.tcl place.tcl))
+ssp_channel_abstract = flow/ssp_channel/config.mk
+
+ssp_top_synth = $(rtl_common) $(wildcard rtl/top/*.sv) flow/lib/synth.mk flow/ssp_top/config.mk \
+  $(addprefix constraints/ssp_top.,flow.sdc func.sdc common.sdc)
+ssp_top_floorplan = $(floorplan_common) $(addprefix flow/ssp_top/,floorplan.mk floorplan.tcl pdn.tcl)
+ssp_top_place = $(place_common) $(wildcard $(addprefix flow/ssp_top/,pins.tcl place.tcl))
+
+# Run an ORFS stage once its inputs change in content. The hash file is
+# rewritten only when the hash differs, so a restored build folder with
+# fresh checkout dates is not rebuilt.
+define stage
+$(BUILD)/$(1)/stamps/$(2).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(sort $$($(1)_$(2))) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).sha $(3)
+	@echo "== $(1) $(2)"
+	$$(call orfs,$(1)) $(4)
+	@touch $$@
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD)/$(1)/stamps/$(2).done
+endef
+
+channel_stamps = $(BUILD)/ssp_channel/stamps
+top_stamps = $(BUILD)/ssp_top/stamps
+
+$(eval $(call stage,ssp_channel,synth,,do-yosys-canonicalize do-yosys do-1_synth))
+$(eval $(call stage,ssp_channel,floorplan,$(channel_stamps)/synth.done,do-floorplan))
+$(eval $(call stage,ssp_channel,place,$(channel_stamps)/floorplan.done,do-place))
+
+# Write each corner's view in a session of its own, so that the fast view
+# does not get the slow clock-to-output
+$(eval $(call stage,ssp_channel,abstract,$(channel_stamps)/place.done,\
+  ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract && \
+  $$(call orfs,ssp_channel) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract))
+
+$(eval $(call stage,ssp_top,synth,$(channel_stamps)/abstract.done,do-yosys-canonicalize do-yosys do-1_synth))
+$(eval $(call stage,ssp_top,floorplan,$(top_stamps)/synth.done,do-floorplan))
+$(eval $(call stage,ssp_top,place,$(top_stamps)/floorplan.done,do-place))
+
+.PHONY: synth place
+synth: ssp_channel-synth ssp_top-synth
+place: ssp_channel-place ssp_top-place
+
+# Interpolation sizing
+# Each run synthesizes the channel from a copy of the package with the
+# multiplier count changed, in a build folder of its own.
+SIZING = 3 4 6
+
+.PHONY: sizing
+sizing: $(foreach count,$(SIZING),$(BUILD)/sizing/m$(count)/cells.txt)
+	@for count in $(SIZING); do echo "INTERP_MULTIPLIERS=$$count"; cat $(BUILD)/sizing/m$$count/cells.txt; done
+
+$(BUILD)/sizing/m%/cells.txt: $(ssp_channel_synth)
+	@mkdir -p $(@D)
+	sed -E 's/(INTERP_MULTIPLIERS *= *)[0-9]+/\1$*/' rtl/ssp_pkg.sv > $(@D)/ssp_pkg.sv
+	grep -q "INTERP_MULTIPLIERS = $*;" $(@D)/ssp_pkg.sv
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/ssp_channel/config.mk \
+	  WORK_HOME=$(@D) NUM_CORES=$(NUM_CORES) PACKAGE_FILE=$(@D)/ssp_pkg.sv do-yosys-canonicalize do-yosys
+	python3 flow/lib/count_cells.py $(@D)/results/ihp-sg13g2/ssp_channel/base/1_2_yosys.v > $@
+
+# Synthesis cell counts
+.PHONY: %-cells
+%-cells: %-synth
+	python3 flow/lib/count_cells.py $(call results,$*)/1_2_yosys.v
+
+# Floorplan and scan targets
+.PHONY: ssp_channel-check
+ssp_channel-check: ssp_channel-place
+	$(call orfs,ssp_channel) RUN_SCRIPT=$(CURDIR)/flow/check/floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
+
+# Flow checks through placement of the channel
+.PHONY: ci-flow
+ci-flow: ssp_channel-place
+	$(call orfs,ssp_channel) RUN_SCRIPT=$(CURDIR)/flow/check/placed.tcl RUN_LOG_NAME_STEM=check_placed run
+	$(MAKE) --no-print-directory ssp_channel-check
+
+# Bad inputs, each of which must fail its check
+check_cases = $(wildcard tests/cases/placed_*.tcl)
+floorplan_cases = $(wildcard tests/cases/floorplan_*.tcl)
+
+.PHONY: check-cases
+check-cases: ssp_channel-place
+	@failed=0; \
+	for case in $(check_cases); do \
+	  if $(call orfs,ssp_channel) RUN_SCRIPT=$(CURDIR)/flow/check/placed.tcl CHECK_CASE=$(CURDIR)/$$case \
+	       RUN_LOG_NAME_STEM=case_$$(basename $$case .tcl) run > $(BUILD)/ssp_channel/case.log 2>&1; then \
+	    echo "NOT CAUGHT $$case"; failed=1; \
+	  else \
+	    echo "caught $$case: $$(grep -m1 '^FAIL' $(BUILD)/ssp_channel/case.log)"; \
+	  fi; \
+	done; \
+	for case in $(floorplan_cases); do \
+	  if $(call orfs,ssp_channel) RUN_SCRIPT=$(CURDIR)/flow/check/floorplan.tcl CHECK_CASE=$(CURDIR)/$$case \
+	       RUN_LOG_NAME_STEM=case_$$(basename $$case .tcl) run > $(BUILD)/ssp_channel/case.log 2>&1; then \
+	    echo "NOT CAUGHT $$case"; failed=1; \
+	  else \
+	    echo "caught $$case: $$(grep -m1 '^FAIL' $(BUILD)/ssp_channel/case.log)"; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Layout pictures
+.PHONY: pictures
+pictures: runs/ssp_channel_place.png runs/ssp_top_place.png
+
+runs/%_place.png: $(BUILD)/%/stamps/place.done flow/check/picture.tcl
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/check/picture.tcl PICTURE=$(CURDIR)/$@ RUN_LOG_NAME_STEM=picture run

@@ -1,0 +1,4 @@
+# Supply connections
+
+# Tie the cells that repair added to the supply nets
+global_connect

@@ -1,0 +1,6 @@
+# First center bank moved onto the die edge, outside the core
+set block [ord::get_db_block]
+set names [lsort [lmap inst [$block getInsts] {expr {[string match RM_IHPSG13_1P_512x64* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}}]]
+set inst [$block findInst [lindex $names 0]]
+lassign [$inst getLocation] x y
+$inst setLocation 0 $y
