@@ -150,8 +150,13 @@ module channel_ctrl
           entry_doppler_phase[write_pointer] <= cdesc_data[15:0];
           entry_gain[write_pointer] <= cdesc_data[31:16];
         end
+        // Store weights by bank: bank 0 holds the lower cell when az_cell is even
         2'd2: begin
-          entry_weights[write_pointer] <= cdesc_data;
+          if (entry_az_cell[write_pointer][0]) begin
+            entry_weights[write_pointer] <= {cdesc_data[47:32], cdesc_data[63:48], cdesc_data[15:0], cdesc_data[31:16]};
+          end else begin
+            entry_weights[write_pointer] <= cdesc_data;
+          end
         end
         2'd3: begin
           entry_carrier_step[write_pointer] <= cdesc_data[15:0];

@@ -15,9 +15,8 @@ module interp
   input  logic               record_last,
   input  logic [1:0][63:0]   record_data,
 
-  // Pulse parameters
+  // Pulse parameters, weights ordered by bank and row
   input  logic [63:0]        weights,
-  input  logic               lower_bank,
   input  logic [23:0]        range_offset,
 
   // Blended center, I with the range and Q a cycle later
@@ -33,7 +32,8 @@ module interp
   localparam int NARROW = 16;
 
   logic gated_clk;
-  logic signed [M-1:0][40:0] product;
+  logic [M-1:0][41:0] partial_low;
+  logic [M-1:0][33:0] partial_high;
   logic [1:0] valid_stage;
   logic [1:0] last_stage;
   logic [1:0][1:0] slot_stage;
@@ -54,13 +54,14 @@ module interp
     .gated_clk  (gated_clk)
   );
 
-  // Multipliers
+  // Multipliers, each as two partial products of a record field and a weight byte
   for (genvar multiplier = 0; multiplier < M; multiplier++) begin : g_multiplier
     localparam int OPERAND_WIDTH = multiplier_is_wide(multiplier) ? WIDE : NARROW;
 
     logic signed [OPERAND_WIDTH-1:0] operand;
     logic [15:0] weight;
-    logic signed [OPERAND_WIDTH+15:0] bank_product;
+    logic signed [OPERAND_WIDTH+8:0] low;
+    logic signed [OPERAND_WIDTH+8:0] high;
 
     // Select record field and weight for this slot
     always_comb begin
@@ -76,29 +77,18 @@ module interp
             1: operand = OPERAND_WIDTH'($signed(record[31:16]));
             default: operand = OPERAND_WIDTH'($signed({1'b0, record[55:32]}));
           endcase
-          if ((pair_bank(slot * M + multiplier) == 1) == lower_bank) begin
-            weight = (pair_row(slot * M + multiplier) == 1) ? weights[47:32] : weights[15:0];
-          end else begin
-            weight = (pair_row(slot * M + multiplier) == 1) ? weights[63:48] : weights[31:16];
-          end
+          weight = weights[32 * pair_row(slot * M + multiplier) + 16 * pair_bank(slot * M + multiplier) +: 16];
         end
       end
     end
 
-    pipelined_multiplier #(
-      .A_WIDTH      (OPERAND_WIDTH),
-      .B_WIDTH      (16),
-      .B_SIGNED     (1'b0),
-      .PRODUCT_WIDTH(OPERAND_WIDTH + 16)
-    ) u_multiplier (
-      .clk    (gated_clk),
-      .a      (operand),
-      .b      (weight),
-      .addend ('0),
-      .product(bank_product)
-    );
+    always_ff @(posedge gated_clk) begin
+      low <= operand * $signed({1'b0, weight[7:0]});
+      high <= operand * $signed({1'b0, weight[15:8]});
+    end
 
-    assign product[multiplier] = 41'(bank_product);
+    assign partial_low[multiplier] = 42'(low);
+    assign partial_high[multiplier] = 34'(high);
   end
 
   // Slot tags
@@ -126,22 +116,32 @@ module interp
     end
   end
 
-  // Sum the products of each field in this slot
-  always_comb begin
-    sum_i = '0;
-    sum_q = '0;
-    sum_range = '0;
+  // Add the partial products of each field in this slot
+  always_ff @(posedge gated_clk) begin
+    logic signed [33:0] field_i;
+    logic signed [33:0] field_q;
+    logic [41:0] field_range;
+    logic [41:0] low;
+    logic [33:0] high;
+    field_i = '0;
+    field_q = '0;
+    field_range = '0;
     for (int slot = 0; slot < CENTER_CYCLES; slot++) begin
-      if (slot_stage[1] == 2'(slot)) begin
+      if (slot_stage[0] == 2'(slot)) begin
         for (int multiplier = 0; multiplier < M; multiplier++) begin
+          low = partial_low[multiplier];
+          high = partial_high[multiplier];
           case (pair_field(slot * M + multiplier))
-            0: sum_i = sum_i + 34'(product[multiplier]);
-            1: sum_q = sum_q + 34'(product[multiplier]);
-            default: sum_range = sum_range + 42'(product[multiplier]);
+            0: field_i = field_i + $signed(low[33:0]) + $signed({high[25:0], 8'd0});
+            1: field_q = field_q + $signed(low[33:0]) + $signed({high[25:0], 8'd0});
+            default: field_range = field_range + low + {high, 8'd0};
           endcase
         end
       end
     end
+    sum_i <= field_i;
+    sum_q <= field_q;
+    sum_range <= field_range;
   end
 
   // Accumulate over the slots of a center, starting from the rounding constant

@@ -27,17 +27,16 @@ module phase_gen
 
   localparam int STAGES = 10;
 
-  // Each folded stage runs four iterations over two cycles, since centers come at most every two cycles
-  localparam int FOLDED_STAGES = 3;
+  localparam int ROTATION_STAGES = 7;
 
   logic gated_clk;
   logic [15:0] phase;
   logic [STAGES-1:0] valid_stage;
   logic [STAGES-1:0] last_stage;
-  logic signed [FOLDED_STAGES:0][16:0] x_stage;
-  logic signed [FOLDED_STAGES:0][16:0] y_stage;
-  logic signed [FOLDED_STAGES:0][16:0] z_stage;
-  logic [FOLDED_STAGES:0][1:0] quadrant_stage;
+  logic signed [ROTATION_STAGES-1:0][16:0] x_stage;
+  logic signed [ROTATION_STAGES-1:0][16:0] y_stage;
+  logic signed [ROTATION_STAGES-1:0][16:0] z_stage;
+  logic [ROTATION_STAGES-1:0][1:0] quadrant_stage;
   logic signed [16:0] x_last;
   logic signed [16:0] y_last;
   logic signed [16:0] z_last;
@@ -125,11 +124,10 @@ module phase_gen
     quadrant_stage[0] <= phase[15:14];
   end
 
-  // Folded stages, iterations 4s-1 and 4s in the first cycle, 4s+1 and 4s+2 in the second
-  for (genvar stage = 1; stage <= FOLDED_STAGES; stage++) begin : g_folded
-    localparam int FIRST = 4 * stage - 1;
+  // Two iterations a stage
+  for (genvar stage = 1; stage < ROTATION_STAGES; stage++) begin : g_rotation
+    localparam int FIRST = 2 * stage + 1;
 
-    logic second;
     logic signed [16:0] x_in;
     logic signed [16:0] y_in;
     logic signed [16:0] z_in;
@@ -137,36 +135,29 @@ module phase_gen
     logic signed [16:0] y_mid;
     logic signed [16:0] z_mid;
 
-    assign second = valid_stage[2 * stage + 1];
-    assign x_in = second ? x_stage[stage] : x_stage[stage-1];
-    assign y_in = second ? y_stage[stage] : y_stage[stage-1];
-    assign z_in = second ? z_stage[stage] : z_stage[stage-1];
-
-    assign {x_mid, y_mid, z_mid} = cordic_step(x_in, y_in, z_in,
-                                               second ? x_in >>> (FIRST + 2) : x_in >>> FIRST,
-                                               second ? y_in >>> (FIRST + 2) : y_in >>> FIRST,
-                                               second ? arc_tangent(FIRST + 2) : arc_tangent(FIRST));
+    assign x_in = x_stage[stage-1];
+    assign y_in = y_stage[stage-1];
+    assign z_in = z_stage[stage-1];
+    assign {x_mid, y_mid, z_mid} = cordic_step(x_in, y_in, z_in, x_in >>> FIRST, y_in >>> FIRST, arc_tangent(FIRST));
 
     always_ff @(posedge gated_clk) begin
-      {x_stage[stage], y_stage[stage], z_stage[stage]} <= cordic_step(x_mid, y_mid, z_mid,
-                                                            second ? x_mid >>> (FIRST + 3) : x_mid >>> (FIRST + 1),
-                                                            second ? y_mid >>> (FIRST + 3) : y_mid >>> (FIRST + 1),
-                                                            second ? arc_tangent(FIRST + 3) : arc_tangent(FIRST + 1));
-      quadrant_stage[stage] <= second ? quadrant_stage[stage] : quadrant_stage[stage-1];
+      {x_stage[stage], y_stage[stage], z_stage[stage]} <= cordic_step(x_mid, y_mid, z_mid, x_mid >>> (FIRST + 1),
+                                                                      y_mid >>> (FIRST + 1), arc_tangent(FIRST + 1));
+      quadrant_stage[stage] <= quadrant_stage[stage-1];
     end
   end
 
   // Last iteration, saturation and quadrant
-  assign x_last = x_stage[FOLDED_STAGES];
-  assign y_last = y_stage[FOLDED_STAGES];
-  assign z_last = z_stage[FOLDED_STAGES];
+  assign x_last = x_stage[ROTATION_STAGES-1];
+  assign y_last = y_stage[ROTATION_STAGES-1];
+  assign z_last = z_stage[ROTATION_STAGES-1];
   assign {x_final, y_final, z_unused} = cordic_step(x_last, y_last, z_last, x_last >>> 15, y_last >>> 15, arc_tangent(15));
   assign cosine_first = saturate16(40'(x_final));
   assign sine_first = saturate16(40'(y_final));
 
   always_ff @(posedge gated_clk) begin
     if (valid_stage[STAGES-2]) begin
-      case (quadrant_stage[FOLDED_STAGES])
+      case (quadrant_stage[ROTATION_STAGES-1])
         2'd0: begin
           cosine <= cosine_first;
           sine <= sine_first;

@@ -212,7 +212,6 @@ module ssp_channel (
     .record_last    (record_last),
     .record_data    (record_data),
     .weights        (weights),
-    .lower_bank     (az_cell[0]),
     .range_offset   (range_offset),
     .blend_valid    (blend_valid),
     .blend_last     (blend_last),
