@@ -5,10 +5,9 @@ create_clock -name core_clk -period 8.695 [get_ports core_clk]
 set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
-# Hold the test controls and the BIST request off
+# Hold the test controls off
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports mbist_en]
 
 source constraints/ssp_channel.common.sdc
 
@@ -35,9 +34,9 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max $top_share [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
-# Core reset
-# The pin is asynchronous and feeds only the reset synchronizer. The top bounds its own pin to every first stage
-# by one core period, and the channel takes the 60% of it that is left after the top's wiring. Hold is left out,
-# because no edge of the pin is timed.
-set_max_delay -ignore_clock_latency [expr {0.6 * 8.695}] -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+# Core reset and BIST request
+# Both pins are asynchronous and feed only synchronizers. The top bounds its own pins to every first stage by one
+# core period, and the channel takes the 60% of it that is left after the top's wiring. Hold is left out, because
+# no edge of the pins is timed.
+set_max_delay -ignore_clock_latency [expr {0.6 * 8.695}] -from [get_ports {core_rst_n mbist_en}]
+set_false_path -hold -from [get_ports {core_rst_n mbist_en}]

@@ -2,5 +2,5 @@
 
 source constraints/ssp_channel.func.sdc
 
-# Hold the BIST request on instead
+# Hold the BIST request on
 set_case_analysis 1 [get_ports mbist_en]

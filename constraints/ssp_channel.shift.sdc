@@ -24,7 +24,7 @@ set_output_delay {*}$scan_outside -max 20.0 $data_outputs
 set_output_delay {*}$scan_outside -min 0.0 $data_outputs
 
 # BIST request
-# The pin is asynchronous and feeds only its synchronizer, so it gets the same bound as the core reset in the
-# functional mode and no hold check.
+# The pin is asynchronous and feeds only its synchronizer, so it keeps the bound of the functional mode and no
+# hold check.
 set_max_delay -ignore_clock_latency [expr {0.6 * 8.695}] -from [get_ports mbist_en]
 set_false_path -hold -from [get_ports mbist_en]

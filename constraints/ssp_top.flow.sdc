@@ -2,22 +2,17 @@
 
 source constraints/ssp_top.func.sdc
 
-# Release the scan enable and the BIST request
-# One netlist is placed and repaired for every mode, so shift paths and the BIST request must be timed here as
-# well. The root muxes stay on the functional clocks, because the scan clock shares their trees below the muxes.
-unset_case_analysis [get_ports {scan_en mbist_en}]
+# Release the scan enable
+# One netlist is placed and repaired for every mode, so shift paths must be timed here as well. The root muxes
+# stay on the functional clocks, because the scan clock shares their trees below the muxes.
+unset_case_analysis [get_ports scan_en]
 
 # Scan enable as a test pin
 set_input_delay {*}$core_outside -max 1.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 
-# BIST request
-# The pin is asynchronous and feeds only synchronizers, so it gets the same bound as the resets.
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports mbist_en]
-set_false_path -hold -from [get_ports mbist_en]
-
 # Clock the asynchronous pins for the flow's checks
 # OpenSTA reports an endpoint that only set_max_delay reaches as unconstrained. A zero input delay clears that
-# report, while the bounds above still set the timing of these paths.
+# report, while the bounds of the functional mode still set the timing of these paths.
 set_input_delay {*}$core_outside 0.0 [get_ports {core_rst_n mbist_en}]
 set_input_delay {*}$reg_outside 0.0 [get_ports reg_rst_n]

@@ -17,10 +17,9 @@ set_clock_uncertainty -from [get_clocks reg_clk] -to [get_clocks core_clk] -setu
 set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks reg_clk] -hold 0.35
 set_clock_uncertainty -from [get_clocks reg_clk] -to [get_clocks core_clk] -hold 0.35
 
-# Hold the test controls and the BIST request off
+# Hold the test controls off
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports mbist_en]
 
 source constraints/ssp_top.common.sdc
 
@@ -63,9 +62,9 @@ set axi_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_br
 set_output_delay {*}$reg_outside -max 8.7 $axi_outputs
 set_output_delay {*}$reg_outside -min 0.0 $axi_outputs
 
-# Resets
-# Both pins are asynchronous and feed only reset synchronizers, in the top and in every channel. Bound each pin to
-# its first stages by one core period, so that every copy sees it within a cycle of the others. Hold is left out,
+# Resets and BIST request
+# These pins are asynchronous and feed only synchronizers, in the top and in every channel. Bound each pin to its
+# first stages by one core period, so that every copy sees it within a cycle of the others. Hold is left out,
 # because no edge of the pins is timed.
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports {core_rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay -ignore_clock_latency 8.695 -from [get_ports {core_rst_n reg_rst_n mbist_en}]
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n mbist_en}]
