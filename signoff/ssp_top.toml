@@ -76,6 +76,12 @@ lib = { slow = "$channel/ssp_channel_slow.lib", typical = "$channel/ssp_channel_
 
 # Asynchronous inputs
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "mbist_en"]
+to = ["u_channel*"]
+reason = "raw pins into the hardened channels, each of which synchronizes them itself and passes its own crossings check"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
