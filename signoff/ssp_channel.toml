@@ -66,5 +66,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces the registers by scan flops before the power grid and stitches the chains after placement"
 
+# Power through the TopMetal1 supply pins
 [power]
 workload = "test=workload"

@@ -99,5 +99,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces the registers by scan flops before the power grid and stitches the top's chains after placement"
 
+# Power from the chip's taps
+# The five VDD and five VSS taps on TopMetal2, at x = W(2i+1)/10 and mid-height, are the grid's only block pins,
+# so the drop is fed from them and follows the outline without coordinates here.
 [power]
 workload = "test=workload"
