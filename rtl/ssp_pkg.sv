@@ -59,6 +59,11 @@ package ssp_pkg;
     return wide;
   endfunction
 
+  // Add a third operand to a carry-save pair, returning the new carry and sum
+  function automatic logic [83:0] carry_save(input logic [41:0] sum, input logic [41:0] carry, input logic [41:0] addend);
+    return {((sum & carry) | (sum & addend) | (carry & addend)) << 1, sum ^ carry ^ addend};
+  endfunction
+
   // Saturate to 16 bits
   function automatic logic [15:0] saturate16(input logic signed [39:0] value);
     logic overflow;

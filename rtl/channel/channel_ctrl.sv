@@ -75,8 +75,8 @@ module channel_ctrl
   logic [63:0] entry_weights [2];
   logic [15:0] entry_carrier_step [2];
   logic [15:0] entry_load_count [2];
-  logic        write_pointer;
-  logic        head_pointer;
+  logic        target;
+  logic        packet_odd;
   logic [1:0]  beat;
   logic [1:0]  queued;
   logic [1:0]  queued_next;
@@ -104,18 +104,18 @@ module channel_ctrl
   assign accept = cdesc_valid & cdesc_ready;
   assign complete = accept & cdesc_last;
 
-  // Head of queue
+  // Head of queue, always entry 0
   assign head_valid = queued != 2'd0;
-  assign center_count = entry_count[head_pointer][7] ? 8'd128 : entry_count[head_pointer];
-  assign az_cell = entry_az_cell[head_pointer];
-  assign range_offset = entry_range_offset[head_pointer];
-  assign doppler_phase = entry_doppler_phase[head_pointer];
-  assign gain = entry_gain[head_pointer];
-  assign weights = entry_weights[head_pointer];
-  assign carrier_step = entry_carrier_step[head_pointer];
+  assign center_count = entry_count[0][7] ? 8'd128 : entry_count[0];
+  assign az_cell = entry_az_cell[0];
+  assign range_offset = entry_range_offset[0];
+  assign doppler_phase = entry_doppler_phase[0];
+  assign gain = entry_gain[0];
+  assign weights = entry_weights[0];
+  assign carrier_step = entry_carrier_step[0];
 
   // Start a pulse
-  assign head_ordered = loads_written == entry_load_count[head_pointer];
+  assign head_ordered = loads_written == entry_load_count[0];
   assign overlap_open = !readout_active | (readout_address >= 8'(OVERLAP_THRESHOLD));
   assign start = (state == RUN) & head_valid & !accumulating & !readout_pending & head_ordered & overlap_open;
   assign empty_pulse = center_count == 8'd0;
@@ -137,52 +137,58 @@ module channel_ctrl
 
   assign queued_next = queued + {1'b0, complete} - {1'b0, pop};
 
+  // Entry of the packet being received, which moves forward when the head leaves
+  assign target = (queued == 2'd1) & !pop;
+  assign packet_odd = (queued == 2'd0) ? entry_az_cell[0][0] : entry_az_cell[1][0];
+
   // Store descriptor beats
   always_ff @(posedge clk) begin
+    if (pop) begin
+      entry_count[0] <= entry_count[1];
+      entry_az_cell[0] <= entry_az_cell[1];
+      entry_range_offset[0] <= entry_range_offset[1];
+      entry_doppler_phase[0] <= entry_doppler_phase[1];
+      entry_gain[0] <= entry_gain[1];
+      entry_weights[0] <= entry_weights[1];
+      entry_carrier_step[0] <= entry_carrier_step[1];
+      entry_load_count[0] <= entry_load_count[1];
+    end
     if (accept) begin
       case (beat)
         2'd0: begin
-          entry_count[write_pointer] <= cdesc_data[15:8];
-          entry_az_cell[write_pointer] <= cdesc_data[17:16];
-          entry_range_offset[write_pointer] <= cdesc_data[55:32];
+          entry_count[target] <= cdesc_data[15:8];
+          entry_az_cell[target] <= cdesc_data[17:16];
+          entry_range_offset[target] <= cdesc_data[55:32];
         end
         2'd1: begin
-          entry_doppler_phase[write_pointer] <= cdesc_data[15:0];
-          entry_gain[write_pointer] <= cdesc_data[31:16];
+          entry_doppler_phase[target] <= cdesc_data[15:0];
+          entry_gain[target] <= cdesc_data[31:16];
         end
         // Store weights by bank: bank 0 holds the lower cell when az_cell is even
         2'd2: begin
-          if (entry_az_cell[write_pointer][0]) begin
-            entry_weights[write_pointer] <= {cdesc_data[47:32], cdesc_data[63:48], cdesc_data[15:0], cdesc_data[31:16]};
+          if (packet_odd) begin
+            entry_weights[target] <= {cdesc_data[47:32], cdesc_data[63:48], cdesc_data[15:0], cdesc_data[31:16]};
           end else begin
-            entry_weights[write_pointer] <= cdesc_data;
+            entry_weights[target] <= cdesc_data;
           end
         end
         2'd3: begin
-          entry_carrier_step[write_pointer] <= cdesc_data[15:0];
-          entry_load_count[write_pointer] <= cdesc_data[31:16];
+          entry_carrier_step[target] <= cdesc_data[15:0];
+          entry_load_count[target] <= cdesc_data[31:16];
         end
       endcase
     end
   end
 
-  // Queue pointers
+  // Queue state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      head_pointer <= 1'b0;
       beat <= 2'd0;
       queued <= 2'd0;
       cdesc_ready <= 1'b0;
     end else begin
       if (accept) begin
         beat <= cdesc_last ? 2'd0 : beat + 2'd1;
-      end
-      if (complete) begin
-        write_pointer <= !write_pointer;
-      end
-      if (pop) begin
-        head_pointer <= !head_pointer;
       end
       queued <= queued_next;
       cdesc_ready <= (state == RUN) & (queued_next != 2'd2);

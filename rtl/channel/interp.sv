@@ -116,32 +116,32 @@ module interp
     end
   end
 
-  // Add the partial products of each field in this slot
+  // Add the partial products of each field in this slot, in carry-save form up to one final adder
   always_ff @(posedge gated_clk) begin
-    logic signed [33:0] field_i;
-    logic signed [33:0] field_q;
-    logic [41:0] field_range;
+    logic [41:0] sum_bits [3];
+    logic [41:0] carry_bits [3];
     logic [41:0] low;
     logic [33:0] high;
-    field_i = '0;
-    field_q = '0;
-    field_range = '0;
+    for (int field = 0; field < 3; field++) begin
+      sum_bits[field] = '0;
+      carry_bits[field] = '0;
+    end
     for (int slot = 0; slot < CENTER_CYCLES; slot++) begin
       if (slot_stage[0] == 2'(slot)) begin
         for (int multiplier = 0; multiplier < M; multiplier++) begin
           low = partial_low[multiplier];
           high = partial_high[multiplier];
-          case (pair_field(slot * M + multiplier))
-            0: field_i = field_i + $signed(low[33:0]) + $signed({high[25:0], 8'd0});
-            1: field_q = field_q + $signed(low[33:0]) + $signed({high[25:0], 8'd0});
-            default: field_range = field_range + low + {high, 8'd0};
-          endcase
+          {carry_bits[pair_field(slot * M + multiplier)], sum_bits[pair_field(slot * M + multiplier)]} =
+            carry_save(sum_bits[pair_field(slot * M + multiplier)], carry_bits[pair_field(slot * M + multiplier)], low);
+          {carry_bits[pair_field(slot * M + multiplier)], sum_bits[pair_field(slot * M + multiplier)]} =
+            carry_save(sum_bits[pair_field(slot * M + multiplier)], carry_bits[pair_field(slot * M + multiplier)],
+                       {{8{high[33]}}, high} << 8);
         end
       end
     end
-    sum_i <= field_i;
-    sum_q <= field_q;
-    sum_range <= field_range;
+    sum_i <= 34'(sum_bits[0] + carry_bits[0]);
+    sum_q <= 34'(sum_bits[1] + carry_bits[1]);
+    sum_range <= sum_bits[2] + carry_bits[2];
   end
 
   // Accumulate over the slots of a center, starting from the rounding constant

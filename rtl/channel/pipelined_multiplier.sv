@@ -22,8 +22,12 @@ module pipelined_multiplier #(
   logic signed [HIGH_BITS:0]    b_high;
   logic signed [LOW_WIDTH-1:0]  partial_low;
   logic signed [HIGH_WIDTH-1:0] partial_high;
+  logic [PRODUCT_WIDTH-1:0] low_extended;
+  logic [PRODUCT_WIDTH-1:0] high_shifted;
+  logic [PRODUCT_WIDTH-1:0] sum_bits;
+  logic [PRODUCT_WIDTH-1:0] carry_bits;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [PRODUCT_WIDTH-1:0] sum;
+  logic [PRODUCT_WIDTH-1:0] sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign b_low = $signed({1'b0, b[7:0]});
@@ -35,8 +39,12 @@ module pipelined_multiplier #(
     partial_high <= HIGH_WIDTH'(a * b_high);
   end
 
-  // Add partial products and addend, keeping the upper bits
-  assign sum = PRODUCT_WIDTH'(partial_low) + (PRODUCT_WIDTH'(partial_high) <<< 8) + addend;
+  // Add partial products and addend through one carry-save layer, keeping the upper bits
+  assign low_extended = PRODUCT_WIDTH'(partial_low);
+  assign high_shifted = PRODUCT_WIDTH'(partial_high) << 8;
+  assign sum_bits = low_extended ^ high_shifted ^ addend;
+  assign carry_bits = ((low_extended & high_shifted) | (low_extended & addend) | (high_shifted & addend)) << 1;
+  assign sum = sum_bits + carry_bits;
 
   always_ff @(posedge clk) begin
     product <= sum[PRODUCT_WIDTH-1:DROP_BITS];
