@@ -15,9 +15,9 @@ module center_fetch
   output logic [1:0] read_enable,
   output logic [1:0][8:0] read_address,
 
-  // Record slot, in step with the bank read data
+  // Record tags, in step with the bank read data, and the slot a cycle ahead of it
   output logic       record_valid,
-  output logic [1:0] record_slot,
+  output logic [1:0] record_slot_ahead,
   output logic       record_last
 );
 
@@ -31,7 +31,7 @@ module center_fetch
   logic [1:0] row;
   logic [1:0] bank_cell_high;
   logic [2:0] valid_delay;
-  logic [1:0] slot_delay [3];
+  logic [1:0] slot_delay [2];
   logic [2:0] last_delay;
 
   assign issue = active & advance_now;
@@ -91,11 +91,10 @@ module center_fetch
   always_ff @(posedge clk) begin
     slot_delay[0] <= slot;
     slot_delay[1] <= slot_delay[0];
-    slot_delay[2] <= slot_delay[1];
   end
 
   assign record_valid = valid_delay[2];
-  assign record_slot = slot_delay[2];
+  assign record_slot_ahead = slot_delay[1];
   assign record_last = last_delay[2];
 
 endmodule

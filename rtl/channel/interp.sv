@@ -11,7 +11,7 @@ module interp
 
   // Records from the center banks
   input  logic               record_valid,
-  input  logic [1:0]         record_slot,
+  input  logic [1:0]         record_slot_ahead,
   input  logic               record_last,
   input  logic [1:0][63:0]   record_data,
 
@@ -32,6 +32,7 @@ module interp
   localparam int NARROW = 16;
 
   logic gated_clk;
+  logic [1:0] record_slot;
   logic [M-1:0][41:0] partial_low;
   logic [M-1:0][33:0] partial_high;
   logic [1:0] valid_stage;
@@ -59,16 +60,30 @@ module interp
     localparam int OPERAND_WIDTH = multiplier_is_wide(multiplier) ? WIDE : NARROW;
 
     logic signed [OPERAND_WIDTH-1:0] operand;
+    logic [15:0] weight_ahead;
     logic [15:0] weight;
     logic signed [OPERAND_WIDTH+8:0] low;
     logic signed [OPERAND_WIDTH+8:0] high;
 
-    // Select record field and weight for this slot
+    // Select the weight a cycle ahead of the record
+    always_comb begin
+      weight_ahead = '0;
+      for (int slot = 0; slot < CENTER_CYCLES; slot++) begin
+        if (record_slot_ahead == 2'(slot)) begin
+          weight_ahead = weights[32 * pair_row(slot * M + multiplier) + 16 * pair_bank(slot * M + multiplier) +: 16];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      weight <= weight_ahead;
+    end
+
+    // Select the record field
     always_comb begin
       logic [55:0] record;
       record = '0;
       operand = '0;
-      weight = '0;
       for (int slot = 0; slot < CENTER_CYCLES; slot++) begin
         if (record_slot == 2'(slot)) begin
           record = (pair_bank(slot * M + multiplier) == 1) ? record_data[1][55:0] : record_data[0][55:0];
@@ -77,7 +92,6 @@ module interp
             1: operand = OPERAND_WIDTH'($signed(record[31:16]));
             default: operand = OPERAND_WIDTH'($signed({1'b0, record[55:32]}));
           endcase
-          weight = weights[32 * pair_row(slot * M + multiplier) + 16 * pair_bank(slot * M + multiplier) +: 16];
         end
       end
     end
@@ -111,6 +125,7 @@ module interp
   end
 
   always_ff @(posedge clk) begin
+    record_slot <= record_slot_ahead;
     if (advance) begin
       slot_stage <= {slot_stage[0], record_slot};
     end

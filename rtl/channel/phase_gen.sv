@@ -18,11 +18,12 @@ module phase_gen
   input  logic [15:0]        carrier_step,
   input  logic [15:0]        doppler_phase,
 
-  // Cosine and sine of the phase, held until the next center
+  // Cosine, sine and negated sine of the phase, held until the next center
   output logic               phase_valid,
   output logic               phase_last,
   output logic signed [15:0] cosine,
-  output logic signed [15:0] sine
+  output logic signed [15:0] sine,
+  output logic signed [15:0] sine_negated
 );
 
   localparam int STAGES = 10;
@@ -161,18 +162,22 @@ module phase_gen
         2'd0: begin
           cosine <= cosine_first;
           sine <= sine_first;
+          sine_negated <= -sine_first;
         end
         2'd1: begin
           cosine <= -sine_first;
           sine <= cosine_first;
+          sine_negated <= -cosine_first;
         end
         2'd2: begin
           cosine <= -cosine_first;
           sine <= -sine_first;
+          sine_negated <= sine_first;
         end
         default: begin
           cosine <= sine_first;
           sine <= -cosine_first;
+          sine_negated <= cosine_first;
         end
       endcase
     end

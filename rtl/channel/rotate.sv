@@ -16,6 +16,7 @@ module rotate (
   input  logic               phase_last,
   input  logic signed [15:0] cosine,
   input  logic signed [15:0] sine,
+  input  logic signed [15:0] sine_negated,
 
   // Rotated I, then Q a cycle later
   output logic               rotate_valid,
@@ -65,9 +66,8 @@ module rotate (
     gained[HOLD_STAGES:1] <= gained[HOLD_STAGES-1:0];
   end
 
-  // Rotate, accumulating I * cos - Q * sin and I * sin + Q * cos over two cycles.
-  // The sine is never -32768, so its negation fits.
-  assign cosine_operand = phase_valid ? cosine : -sine;
+  // Rotate, accumulating I * cos - Q * sin and I * sin + Q * cos over two cycles
+  assign cosine_operand = phase_valid ? cosine : sine_negated;
   assign sine_operand = phase_valid ? sine : cosine;
 
   pipelined_multiplier #(

@@ -63,7 +63,7 @@ module ssp_channel (
   logic [1:0][8:0]  fetch_address;
   logic [1:0][63:0] record_data;
   logic             record_valid;
-  logic [1:0]       record_slot;
+  logic [1:0]       record_slot_ahead;
   logic             record_last;
 
   // Datapath
@@ -75,6 +75,7 @@ module ssp_channel (
   logic               phase_last;
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
+  logic signed [15:0] sine_negated;
   logic               rotate_valid;
   logic               rotate_last;
   logic signed [15:0] rotate_value;
@@ -179,7 +180,7 @@ module ssp_channel (
     .read_enable (fetch_read),
     .read_address(fetch_address),
     .record_valid(record_valid),
-    .record_slot (record_slot),
+    .record_slot_ahead(record_slot_ahead),
     .record_last (record_last)
   );
 
@@ -208,7 +209,7 @@ module ssp_channel (
     .advance        (advance),
     .datapath_enable(datapath_enable),
     .record_valid   (record_valid),
-    .record_slot    (record_slot),
+    .record_slot_ahead(record_slot_ahead),
     .record_last    (record_last),
     .record_data    (record_data),
     .weights        (weights),
@@ -233,7 +234,8 @@ module ssp_channel (
     .phase_valid    (phase_valid),
     .phase_last     (phase_last),
     .cosine         (cosine),
-    .sine           (sine)
+    .sine           (sine),
+    .sine_negated   (sine_negated)
   );
 
   rotate u_rotate (
@@ -248,6 +250,7 @@ module ssp_channel (
     .phase_last     (phase_last),
     .cosine         (cosine),
     .sine           (sine),
+    .sine_negated   (sine_negated),
     .rotate_valid   (rotate_valid),
     .rotate_last    (rotate_last),
     .rotate_value   (rotate_value)
