@@ -8,11 +8,9 @@ package ssp_pkg;
   // Cycles per center
   localparam int CENTER_CYCLES = 12 / INTERP_MULTIPLIERS;
 
-  // Blend product schedule
-  //
-  // The twelve products of a center are numbered pair = slot * INTERP_MULTIPLIERS + multiplier.
-  // Pair n takes field n % 3 (I, Q, range) of the record in center bank (n / 3) % 2 at row n / 6,
-  // so every slot reads at most one record from each bank.
+  // Blend product schedule. Product pair = slot * INTERP_MULTIPLIERS + multiplier takes field
+  // pair % 3 (I, Q, range) of the record in center bank (pair / 3) % 2 at row pair / 6, so that
+  // every slot reads at most one record from each bank.
   function automatic int pair_bank(input int pair);
     return (pair / 3) % 2;
   endfunction

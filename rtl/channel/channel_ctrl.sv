@@ -83,7 +83,7 @@ module channel_ctrl
 
   // Order counts
   logic [15:0] loads_written;
-  logic [15:0] descriptors_read;
+  logic [15:0] descriptors_fetched;
 
   // Pulse state
   logic        accumulating;
@@ -121,7 +121,8 @@ module channel_ctrl
   assign empty_pulse = center_count == 8'd0;
   assign fetch_start = start & !empty_pulse;
 
-  // End a pulse after its last write-back
+  // End a pulse three cycles after its last update leaves the range split,
+  // so that the readout's first read follows the last write-back
   assign drained = drain[2];
   assign pop = drained | (start & empty_pulse);
   assign readout_clear_only = state == CLEAR;
@@ -129,7 +130,7 @@ module channel_ctrl
   assign channel_ready = state == RUN;
 
   // Let a load start
-  assign load_permit = load_header_waiting & (load_header_count == descriptors_read);
+  assign load_permit = load_header_waiting & (load_header_count == descriptors_fetched);
 
   // Advance the datapath in step with the readout
   assign advance_now = !readout_active | readout_go;
@@ -224,13 +225,13 @@ module channel_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loads_written <= 16'd0;
-      descriptors_read <= 16'd0;
+      descriptors_fetched <= 16'd0;
     end else begin
       if (load_done) begin
         loads_written <= loads_written + 16'd1;
       end
       if (fetch_done | (start & empty_pulse)) begin
-        descriptors_read <= descriptors_read + 16'd1;
+        descriptors_fetched <= descriptors_fetched + 16'd1;
       end
     end
   end

@@ -39,6 +39,7 @@ module readout (
   logic [1:0] queue_tail;
   logic [2:0] queue_count;
   logic       queue_empty;
+  logic [64:0] queue_front;
   logic       load_output;
 
   // Read both banks, then clear behind
@@ -88,17 +89,20 @@ module readout (
 
   // Output register, fed straight from the banks when the queue is empty
   assign queue_empty = queue_count == 3'd0;
+  assign queue_front = queue[queue_head];
   assign load_output = !cprof_valid | cprof_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cprof_valid <= 1'b0;
+      cprof_last <= 1'b0;
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
       if (load_output) begin
         cprof_valid <= !queue_empty | arrive;
+        cprof_last <= queue_empty ? arrive_last : queue_front[64];
       end
       if (load_output & !queue_empty) begin
         queue_head <= queue_head + 2'd1;
@@ -112,7 +116,7 @@ module readout (
 
   always_ff @(posedge clk) begin
     if (load_output) begin
-      {cprof_last, cprof_data} <= queue_empty ? {arrive_last, read_data[1], read_data[0]} : queue[queue_head];
+      cprof_data <= queue_empty ? {read_data[1], read_data[0]} : queue_front[63:0];
     end
     if (arrive) begin
       queue[queue_tail] <= {arrive_last, read_data[1], read_data[0]};

@@ -110,6 +110,7 @@ module ssp_channel (
   logic [8:0] bist_address;
   logic       bist_value;
 
+  // Tie the scan outputs low, since the flow stitches the chains
   assign scan_out = 4'd0;
 
   reset_sync u_reset_sync (
