@@ -8,26 +8,48 @@ package ssp_pkg;
   // Cycles per center
   localparam int CENTER_CYCLES = 12 / INTERP_MULTIPLIERS;
 
-  // Blend product schedule. Product pair = slot * INTERP_MULTIPLIERS + multiplier takes field
-  // pair % 3 (I, Q, range) of the record in center bank (pair / 3) % 2 at row pair / 6, so that
-  // every slot reads at most one record from each bank.
-  function automatic int pair_bank(input int pair);
-    return (pair / 3) % 2;
+  // Blend product schedule: record bank, row and field (0 I, 1 Q, 2 range) of the product that a
+  // multiplier forms in a slot. Every slot reads at most one record from each bank. With four
+  // multipliers, the first two take only I and Q, so that only two need the 24-bit range.
+  function automatic int product(input int slot, input int multiplier);
+    int pair;
+    pair = slot * INTERP_MULTIPLIERS + multiplier;
+    if (INTERP_MULTIPLIERS == 4) begin
+      case (pair)
+        0: return 0;
+        1: return 1;
+        2: return 2;
+        3: return 10;
+        4: return 8;
+        5: return 9;
+        6: return 6;
+        7: return 4;
+        8: return 5;
+        9: return 12;
+        10: return 13;
+        default: return 14;
+      endcase
+    end
+    return 8 * ((pair / 3) % 2) + 4 * (pair / 6) + pair % 3;
   endfunction
 
-  function automatic int pair_row(input int pair);
-    return pair / 6;
+  function automatic int product_bank(input int slot, input int multiplier);
+    return product(slot, multiplier) / 8;
   endfunction
 
-  function automatic int pair_field(input int pair);
-    return pair % 3;
+  function automatic int product_row(input int slot, input int multiplier);
+    return (product(slot, multiplier) / 4) % 2;
+  endfunction
+
+  function automatic int product_field(input int slot, input int multiplier);
+    return product(slot, multiplier) % 4;
   endfunction
 
   function automatic bit slot_reads_bank(input int slot, input int bank);
     bit found;
     found = 1'b0;
     for (int multiplier = 0; multiplier < INTERP_MULTIPLIERS; multiplier++) begin
-      if (pair_bank(slot * INTERP_MULTIPLIERS + multiplier) == bank) begin
+      if (product_bank(slot, multiplier) == bank) begin
         found = 1'b1;
       end
     end
@@ -38,8 +60,8 @@ package ssp_pkg;
     bit row;
     row = 1'b0;
     for (int multiplier = 0; multiplier < INTERP_MULTIPLIERS; multiplier++) begin
-      if (pair_bank(slot * INTERP_MULTIPLIERS + multiplier) == bank) begin
-        row = pair_row(slot * INTERP_MULTIPLIERS + multiplier) == 1;
+      if (product_bank(slot, multiplier) == bank) begin
+        row = product_row(slot, multiplier) == 1;
       end
     end
     return row;
@@ -50,7 +72,7 @@ package ssp_pkg;
     bit wide;
     wide = 1'b0;
     for (int slot = 0; slot < CENTER_CYCLES; slot++) begin
-      if (pair_field(slot * INTERP_MULTIPLIERS + multiplier) == 2) begin
+      if (product_field(slot, multiplier) == 2) begin
         wide = 1'b1;
       end
     end

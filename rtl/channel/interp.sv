@@ -70,7 +70,7 @@ module interp
       weight_ahead = '0;
       for (int slot = 0; slot < CENTER_CYCLES; slot++) begin
         if (record_slot_ahead == 2'(slot)) begin
-          weight_ahead = weights[32 * pair_row(slot * M + multiplier) + 16 * pair_bank(slot * M + multiplier) +: 16];
+          weight_ahead = weights[32 * product_row(slot, multiplier) + 16 * product_bank(slot, multiplier) +: 16];
         end
       end
     end
@@ -86,8 +86,8 @@ module interp
       operand = '0;
       for (int slot = 0; slot < CENTER_CYCLES; slot++) begin
         if (record_slot == 2'(slot)) begin
-          record = (pair_bank(slot * M + multiplier) == 1) ? record_data[1][55:0] : record_data[0][55:0];
-          case (pair_field(slot * M + multiplier))
+          record = (product_bank(slot, multiplier) == 1) ? record_data[1][55:0] : record_data[0][55:0];
+          case (product_field(slot, multiplier))
             0: operand = OPERAND_WIDTH'($signed(record[15:0]));
             1: operand = OPERAND_WIDTH'($signed(record[31:16]));
             default: operand = OPERAND_WIDTH'($signed({1'b0, record[55:32]}));
@@ -146,10 +146,10 @@ module interp
         for (int multiplier = 0; multiplier < M; multiplier++) begin
           low = partial_low[multiplier];
           high = partial_high[multiplier];
-          {carry_bits[pair_field(slot * M + multiplier)], sum_bits[pair_field(slot * M + multiplier)]} =
-            carry_save(sum_bits[pair_field(slot * M + multiplier)], carry_bits[pair_field(slot * M + multiplier)], low);
-          {carry_bits[pair_field(slot * M + multiplier)], sum_bits[pair_field(slot * M + multiplier)]} =
-            carry_save(sum_bits[pair_field(slot * M + multiplier)], carry_bits[pair_field(slot * M + multiplier)],
+          {carry_bits[product_field(slot, multiplier)], sum_bits[product_field(slot, multiplier)]} =
+            carry_save(sum_bits[product_field(slot, multiplier)], carry_bits[product_field(slot, multiplier)], low);
+          {carry_bits[product_field(slot, multiplier)], sum_bits[product_field(slot, multiplier)]} =
+            carry_save(sum_bits[product_field(slot, multiplier)], carry_bits[product_field(slot, multiplier)],
                        {{8{high[33]}}, high} << 8);
         end
       end
