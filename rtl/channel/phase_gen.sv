@@ -49,41 +49,26 @@ module phase_gen
   logic signed [15:0] cosine_first;
   logic signed [15:0] sine_first;
 
-  // Arc tangent of 2^-k, in 2^18 units a turn
-  function automatic logic signed [16:0] arc_tangent(input int k);
-    case (k)
-      0: return 17'sd32768;
-      1: return 17'sd19344;
-      2: return 17'sd10221;
-      3: return 17'sd5188;
-      4: return 17'sd2604;
-      5: return 17'sd1303;
-      6: return 17'sd652;
-      7: return 17'sd326;
-      8: return 17'sd163;
-      9: return 17'sd81;
-      10: return 17'sd41;
-      11: return 17'sd20;
-      12: return 17'sd10;
-      13: return 17'sd5;
-      14: return 17'sd3;
-      default: return 17'sd1;
-    endcase
-  endfunction
+  // Arc tangent of 2^-k in 2^18 units a turn, entry k at bits 17k and up
+  localparam logic [16*17-1:0] ARC_TANGENTS = {
+    17'd1, 17'd3, 17'd5, 17'd10, 17'd20, 17'd41, 17'd81, 17'd163,
+    17'd326, 17'd652, 17'd1303, 17'd2604, 17'd5188, 17'd10221, 17'd19344, 17'd32768
+  };
 
-  // One rotation toward z = 0, with x and y already shifted by k
+  // One rotation toward z = 0
   function automatic logic [50:0] cordic_step(
     input logic signed [16:0] x,
     input logic signed [16:0] y,
     input logic signed [16:0] z,
-    input logic signed [16:0] x_shifted,
-    input logic signed [16:0] y_shifted,
-    input logic signed [16:0] angle
+    input int k
   );
-    if (z >= 0) begin
-      return {x - y_shifted, y + x_shifted, z - angle};
-    end
-    return {x + y_shifted, y - x_shifted, z + angle};
+    logic signed [16:0] x_shifted;
+    logic signed [16:0] y_shifted;
+    logic signed [16:0] angle;
+    x_shifted = x >>> k;
+    y_shifted = y >>> k;
+    angle = ARC_TANGENTS[17 * k +: 17];
+    return (z >= 0) ? {x - y_shifted, y + x_shifted, z - angle} : {x + y_shifted, y - x_shifted, z + angle};
   endfunction
 
   clock_gate u_clock_gate (
@@ -117,7 +102,7 @@ module phase_gen
     y = 17'sd0;
     z = $signed({1'b0, phase[13:0], 2'b00});
     for (int k = 0; k < 3; k++) begin
-      {x, y, z} = cordic_step(x, y, z, x >>> k, y >>> k, arc_tangent(k));
+      {x, y, z} = cordic_step(x, y, z, k);
     end
     x_stage[0] <= x;
     y_stage[0] <= y;
@@ -139,11 +124,10 @@ module phase_gen
     assign x_in = x_stage[stage-1];
     assign y_in = y_stage[stage-1];
     assign z_in = z_stage[stage-1];
-    assign {x_mid, y_mid, z_mid} = cordic_step(x_in, y_in, z_in, x_in >>> FIRST, y_in >>> FIRST, arc_tangent(FIRST));
+    assign {x_mid, y_mid, z_mid} = cordic_step(x_in, y_in, z_in, FIRST);
 
     always_ff @(posedge gated_clk) begin
-      {x_stage[stage], y_stage[stage], z_stage[stage]} <= cordic_step(x_mid, y_mid, z_mid, x_mid >>> (FIRST + 1),
-                                                                      y_mid >>> (FIRST + 1), arc_tangent(FIRST + 1));
+      {x_stage[stage], y_stage[stage], z_stage[stage]} <= cordic_step(x_mid, y_mid, z_mid, FIRST + 1);
       quadrant_stage[stage] <= quadrant_stage[stage-1];
     end
   end
@@ -152,7 +136,7 @@ module phase_gen
   assign x_last = x_stage[ROTATION_STAGES-1];
   assign y_last = y_stage[ROTATION_STAGES-1];
   assign z_last = z_stage[ROTATION_STAGES-1];
-  assign {x_final, y_final, z_unused} = cordic_step(x_last, y_last, z_last, x_last >>> 15, y_last >>> 15, arc_tangent(15));
+  assign {x_final, y_final, z_unused} = cordic_step(x_last, y_last, z_last, 15);
   assign cosine_first = saturate16(40'(x_final));
   assign sine_first = saturate16(40'(y_final));
 

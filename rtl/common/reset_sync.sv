@@ -16,7 +16,12 @@ module reset_sync (
     stage2 <= stage1;
   end
 
-  // Bypass in scan test
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // Bypass in scan test, through a kit mux so that the reset path keeps its shape
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage2),
+    .A1(rst_n_in),
+    .S (test_mode),
+    .X (rst_n_out)
+  );
 
 endmodule
