@@ -16,14 +16,13 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
-openroad = openroad -exit -no_splash -threads $(NUM_CORES)
 
 .PHONY: FORCE
 
 # Stage inputs
 rtl_common = rtl/ssp_pkg.sv $(wildcard rtl/common/*.sv)
 floorplan_common = flow/lib/pnr.mk $(addprefix flow/lib/,tracks.tcl fastroute.tcl rows.tcl scan.tcl supply.tcl)
-place_common = $(addprefix flow/lib/,stitch.tcl connect.tcl)
+place_common = $(addprefix flow/lib/,stitch.tcl repair.tcl connect.tcl)
 
 ssp_channel_synth = $(rtl_common) $(wildcard rtl/channel/*.sv) flow/lib/synth.mk flow/ssp_channel/config.mk \
   $(addprefix constraints/ssp_channel.,flow.sdc func.sdc common.sdc)
@@ -33,7 +32,7 @@ ssp_channel_abstract = flow/ssp_channel/config.mk
 
 ssp_top_synth = $(rtl_common) $(wildcard rtl/top/*.sv) flow/lib/synth.mk flow/ssp_top/config.mk \
   $(addprefix constraints/ssp_top.,flow.sdc func.sdc common.sdc)
-ssp_top_floorplan = $(floorplan_common) $(addprefix flow/ssp_top/,floorplan.mk floorplan.tcl pdn.tcl)
+ssp_top_floorplan = $(floorplan_common) $(addprefix flow/ssp_top/,floorplan.mk outline.tcl floorplan.tcl pdn.tcl taps.tcl)
 ssp_top_place = $(place_common) $(wildcard $(addprefix flow/ssp_top/,pins.tcl place.tcl))
 
 # Run an ORFS stage once its inputs change in content. The hash file is
@@ -97,38 +96,37 @@ $(BUILD)/sizing/m%/cells.txt: $(ssp_channel_synth)
 %-cells: %-synth
 	python3 flow/lib/count_cells.py $(call results,$*)/1_2_yosys.v
 
+# Run a script in the flow's environment on a level's results
+run_script = $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) run
+
+# Placed timing
+.PHONY: %-timing
+%-timing: %-place
+	$(call run_script,$*,flow/lib/timing.tcl)
+
 # Floorplan and scan targets
 .PHONY: ssp_channel-check
 ssp_channel-check: ssp_channel-place
-	$(call orfs,ssp_channel) RUN_SCRIPT=$(CURDIR)/flow/check/floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan run
+	$(call run_script,ssp_channel,flow/check/floorplan.tcl)
 
 # Flow checks through placement of the channel
 .PHONY: ci-flow
 ci-flow: ssp_channel-place
-	$(call orfs,ssp_channel) RUN_SCRIPT=$(CURDIR)/flow/check/placed.tcl RUN_LOG_NAME_STEM=check_placed run
-	$(MAKE) --no-print-directory ssp_channel-check
+	$(call run_script,ssp_channel,flow/check/placed.tcl)
+	$(call run_script,ssp_channel,flow/check/floorplan.tcl)
 
 # Bad inputs, each of which must fail its check
-check_cases = $(wildcard tests/cases/placed_*.tcl)
-floorplan_cases = $(wildcard tests/cases/floorplan_*.tcl)
-
 .PHONY: check-cases
 check-cases: ssp_channel-place
 	@failed=0; \
-	for case in $(check_cases); do \
-	  if $(call orfs,ssp_channel) RUN_SCRIPT=$(CURDIR)/flow/check/placed.tcl CHECK_CASE=$(CURDIR)/$$case \
-	       RUN_LOG_NAME_STEM=case_$$(basename $$case .tcl) run > $(BUILD)/ssp_channel/case.log 2>&1; then \
-	    echo "NOT CAUGHT $$case"; failed=1; \
+	for case in $(sort $(wildcard tests/cases/placed_*.tcl tests/cases/floorplan_*.tcl)); do \
+	  check=flow/check/$${case#tests/cases/}; check=$${check%%_*}.tcl; \
+	  log=$(BUILD)/ssp_channel/cases/$$(basename $$case .tcl).log; mkdir -p $$(dirname $$log); \
+	  if $(call orfs,ssp_channel) RUN_SCRIPT=$(CURDIR)/$$check CHECK_CASE=$(CURDIR)/$$case \
+	       RUN_LOG_NAME_STEM=case run > $$log 2>&1; then \
+	    echo "NOT CAUGHT $$case by $$check"; failed=1; \
 	  else \
-	    echo "caught $$case: $$(grep -m1 '^FAIL' $(BUILD)/ssp_channel/case.log)"; \
-	  fi; \
-	done; \
-	for case in $(floorplan_cases); do \
-	  if $(call orfs,ssp_channel) RUN_SCRIPT=$(CURDIR)/flow/check/floorplan.tcl CHECK_CASE=$(CURDIR)/$$case \
-	       RUN_LOG_NAME_STEM=case_$$(basename $$case .tcl) run > $(BUILD)/ssp_channel/case.log 2>&1; then \
-	    echo "NOT CAUGHT $$case"; failed=1; \
-	  else \
-	    echo "caught $$case: $$(grep -m1 '^FAIL' $(BUILD)/ssp_channel/case.log)"; \
+	    echo "caught $$case by $$check: $$(grep -m1 '^FAIL' $$log)"; \
 	  fi; \
 	done; \
 	exit $$failed
@@ -137,5 +135,5 @@ check-cases: ssp_channel-place
 .PHONY: pictures
 pictures: runs/ssp_channel_place.png runs/ssp_top_place.png
 
-runs/%_place.png: $(BUILD)/%/stamps/place.done flow/check/picture.tcl
-	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/check/picture.tcl PICTURE=$(CURDIR)/$@ RUN_LOG_NAME_STEM=picture run
+runs/%_place.png: $(BUILD)/%/stamps/place.done flow/lib/picture.tcl
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/lib/picture.tcl PICTURE=$(CURDIR)/$@ RUN_LOG_NAME_STEM=picture run

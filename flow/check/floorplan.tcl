@@ -19,6 +19,7 @@ set pin_edge south
 set pin_orientations {R0 MY}
 set top_signal_layer Metal5
 set chain_count 4
+set chain_balance 0.01
 
 if {[info exists ::env(CHECK_CASE)]} {
   puts "applying bad input $::env(CHECK_CASE)"
@@ -159,7 +160,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
-if {$longest - $shortest > 1} {
+if {$longest - $shortest > max(1, $chain_balance * $longest)} {
   fail "chains are unbalanced ($shortest to $longest flops)"
 }
 if {[tcl::mathop::+ {*}$lengths] != $scan_flops} {

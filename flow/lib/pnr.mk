@@ -12,6 +12,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LIB)/stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_LIB)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
 
 # Clock tree

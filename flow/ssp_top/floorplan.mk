@@ -1,0 +1,21 @@
+# Top outline and floorplan scripts
+
+# Strip dimensions around the four channels
+# The outline follows from the channel's abstract in outline.tcl: four
+# channels in a row along the north edge, plain channels between the mirrored
+# pairs, the host spine between u_channel1 and u_channel2, and the strip for
+# distribution and the top's logic below them.
+export TOP_PLAIN_CHANNEL = 20.16
+export TOP_SPINE = 360.0
+export TOP_STRIP = 340.2
+export TOP_MARGIN = 9.6
+
+# Host pins are dense in the spine, so they take both upright layers
+export IO_PLACER_V = Metal2 Metal4
+
+BLOCK_DIR = $(PROJECT_DIR)/flow/ssp_top
+export PRE_FLOORPLAN_TCL = $(BLOCK_DIR)/outline.tcl
+export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_PDN_TCL = $(BLOCK_DIR)/taps.tcl
+export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/pins.tcl
