@@ -11,7 +11,7 @@ package ssp_pkg;
   // Blend product schedule: record bank, row and field (0 I, 1 Q, 2 range) of the product that a
   // multiplier forms in a slot. Every slot reads at most one record from each bank. With four
   // multipliers, the first two take only I and Q, so that only two need the 24-bit range.
-  function automatic int product(input int slot, input int multiplier);
+  function automatic int product_source(input int slot, input int multiplier);
     int pair;
     pair = slot * INTERP_MULTIPLIERS + multiplier;
     if (INTERP_MULTIPLIERS == 4) begin
@@ -34,15 +34,15 @@ package ssp_pkg;
   endfunction
 
   function automatic int product_bank(input int slot, input int multiplier);
-    return product(slot, multiplier) / 8;
+    return product_source(slot, multiplier) / 8;
   endfunction
 
   function automatic int product_row(input int slot, input int multiplier);
-    return (product(slot, multiplier) / 4) % 2;
+    return (product_source(slot, multiplier) / 4) % 2;
   endfunction
 
   function automatic int product_field(input int slot, input int multiplier);
-    return product(slot, multiplier) % 4;
+    return product_source(slot, multiplier) % 4;
   endfunction
 
   function automatic bit slot_reads_bank(input int slot, input int bank);

@@ -33,14 +33,10 @@ module interp
 
   logic gated_clk;
   logic [1:0] record_slot;
-  logic [M-1:0][41:0] partial_low;
-  logic [M-1:0][33:0] partial_high;
+  logic [M-1:0][41:0] product;
   logic [1:0] valid_stage;
   logic [1:0] last_stage;
   logic [1:0][1:0] slot_stage;
-  logic signed [33:0] sum_i;
-  logic signed [33:0] sum_q;
-  logic [41:0] sum_range;
   logic signed [33:0] total_i;
   logic signed [33:0] total_q;
   logic [41:0] total_range;
@@ -55,15 +51,13 @@ module interp
     .gated_clk  (gated_clk)
   );
 
-  // Multipliers, each as two partial products of a record field and a weight byte
+  // Multipliers, each forming byte partial products in one stage and adding them in the next
   for (genvar multiplier = 0; multiplier < M; multiplier++) begin : g_multiplier
     localparam int OPERAND_WIDTH = multiplier_is_wide(multiplier) ? WIDE : NARROW;
 
     logic signed [OPERAND_WIDTH-1:0] operand;
     logic [15:0] weight_ahead;
     logic [15:0] weight;
-    logic signed [OPERAND_WIDTH+8:0] low;
-    logic signed [OPERAND_WIDTH+8:0] high;
 
     // Select the weight a cycle ahead of the record
     always_comb begin
@@ -96,13 +90,32 @@ module interp
       end
     end
 
-    always_ff @(posedge gated_clk) begin
-      low <= operand * $signed({1'b0, weight[7:0]});
-      high <= operand * $signed({1'b0, weight[15:8]});
-    end
+    // Split the weight of a 16-bit field, and the field itself when it is 25 bits wide,
+    // so that every partial product is at most 17 by 9 bits
+    if (OPERAND_WIDTH == NARROW) begin : g_narrow
+      logic signed [24:0] low;
+      logic signed [24:0] high;
 
-    assign partial_low[multiplier] = 42'(low);
-    assign partial_high[multiplier] = 34'(high);
+      always_ff @(posedge gated_clk) begin
+        low <= operand * $signed({1'b0, weight[7:0]});
+        high <= operand * $signed({1'b0, weight[15:8]});
+        product[multiplier] <= 42'(low) + (42'(high) << 8);
+      end
+    end else begin : g_wide
+      logic signed [25:0] low;
+      logic signed [25:0] middle;
+      logic signed [25:0] high;
+
+      always_ff @(posedge gated_clk) begin
+        logic [41:0] sum_bits;
+        logic [41:0] carry_bits;
+        low <= $signed({1'b0, weight}) * $signed({1'b0, operand[7:0]});
+        middle <= $signed({1'b0, weight}) * $signed({1'b0, operand[15:8]});
+        high <= $signed({1'b0, weight}) * $signed(operand[24:16]);
+        {carry_bits, sum_bits} = carry_save(42'(low), 42'(middle) << 8, 42'(high) << 16);
+        product[multiplier] <= sum_bits + carry_bits;
+      end
+    end
   end
 
   // Slot tags
@@ -131,39 +144,29 @@ module interp
     end
   end
 
-  // Add the partial products of each field in this slot, in carry-save form up to one final adder
+  // Accumulate the products of each field over the slots of a center, from the rounding constant
   always_ff @(posedge gated_clk) begin
     logic [41:0] sum_bits [3];
     logic [41:0] carry_bits [3];
-    logic [41:0] low;
-    logic [33:0] high;
+    logic [41:0] value;
+    sum_bits[0] = (slot_stage[1] == 2'd0) ? 42'd16384 : 42'(total_i);
+    sum_bits[1] = (slot_stage[1] == 2'd0) ? 42'd16384 : 42'(total_q);
+    sum_bits[2] = (slot_stage[1] == 2'd0) ? 42'd0 : total_range;
     for (int field = 0; field < 3; field++) begin
-      sum_bits[field] = '0;
       carry_bits[field] = '0;
     end
     for (int slot = 0; slot < CENTER_CYCLES; slot++) begin
-      if (slot_stage[0] == 2'(slot)) begin
+      if (slot_stage[1] == 2'(slot)) begin
         for (int multiplier = 0; multiplier < M; multiplier++) begin
-          low = partial_low[multiplier];
-          high = partial_high[multiplier];
+          value = product[multiplier];
           {carry_bits[product_field(slot, multiplier)], sum_bits[product_field(slot, multiplier)]} =
-            carry_save(sum_bits[product_field(slot, multiplier)], carry_bits[product_field(slot, multiplier)], low);
-          {carry_bits[product_field(slot, multiplier)], sum_bits[product_field(slot, multiplier)]} =
-            carry_save(sum_bits[product_field(slot, multiplier)], carry_bits[product_field(slot, multiplier)],
-                       {{8{high[33]}}, high} << 8);
+            carry_save(sum_bits[product_field(slot, multiplier)], carry_bits[product_field(slot, multiplier)], value);
         end
       end
     end
-    sum_i <= 34'(sum_bits[0] + carry_bits[0]);
-    sum_q <= 34'(sum_bits[1] + carry_bits[1]);
-    sum_range <= sum_bits[2] + carry_bits[2];
-  end
-
-  // Accumulate over the slots of a center, starting from the rounding constant
-  always_ff @(posedge gated_clk) begin
-    total_i <= ((slot_stage[1] == 2'd0) ? 34'sd16384 : total_i) + sum_i;
-    total_q <= ((slot_stage[1] == 2'd0) ? 34'sd16384 : total_q) + sum_q;
-    total_range <= ((slot_stage[1] == 2'd0) ? 42'd0 : total_range) + sum_range;
+    total_i <= 34'(sum_bits[0] + carry_bits[0]);
+    total_q <= 34'(sum_bits[1] + carry_bits[1]);
+    total_range <= sum_bits[2] + carry_bits[2];
   end
 
   // Scale, saturate and add the range offset
