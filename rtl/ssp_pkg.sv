@@ -3,7 +3,7 @@
 package ssp_pkg;
 
   // Interpolation multipliers per channel (3, 4 or 6)
-  localparam int INTERP_MULTIPLIERS = 6;
+  localparam int INTERP_MULTIPLIERS = 3;
 
   // Cycles per center
   localparam int CENTER_CYCLES = 12 / INTERP_MULTIPLIERS;
