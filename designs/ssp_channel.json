@@ -25,7 +25,8 @@
       "+test=reg_reset",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

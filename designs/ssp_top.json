@@ -5,7 +5,7 @@
   "clocks": [
     {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695},
     {"port": "reg_clk", "period_ns": 17.39, "target_ns": 17.39},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40}
+    {"port": "scan_clk", "period_ns": 40, "target_ns": 40}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
@@ -26,7 +26,8 @@
       "+test=reg_reset",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",
