@@ -47,6 +47,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The top's memory, which the channel's bench holds with the rest of the top
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # Asynchronous inputs
 [[crossing]]
 scheme = "reset"
@@ -69,3 +73,5 @@ reason = "the flow replaces the registers by scan flops before the power grid an
 # Power through the TopMetal1 supply pins
 [power]
 workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"

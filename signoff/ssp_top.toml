@@ -104,3 +104,5 @@ reason = "the flow replaces the registers by scan flops before the power grid an
 # so the drop is fed from them and follows the outline without coordinates here.
 [power]
 workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
