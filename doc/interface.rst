@@ -272,9 +272,11 @@ AXI4-Lite register port
 
 The port is an AXI4-Lite slave on ``reg_clk`` with a 12-bit byte address and
 32-bit data. It takes one transaction at a time. When a read and a write are
-both waiting, the write goes first. ``wstrb`` selects the bytes written. An
-access to an address that is not listed reads zero, ignores the write and
-answers ``OKAY``.
+both waiting, the write goes first. ``wstrb`` selects the bytes written.
+Address bits [1:0] are ignored, so every access is to a whole word. An access
+to an address that is not listed reads zero, ignores the write and answers
+``OKAY``. A write to a read-only register is ignored and answers ``OKAY``.
+Register bits that the table does not list read zero.
 
 ========  ================  ======  ===========  ===========================================
 address   name              access  reset        meaning
@@ -303,13 +305,20 @@ high          [15:0]    ``w01``, cell (az_cell, row 1)
 high          [31:16]   ``w11``, cell (az_cell + 1, row 1)
 ============  ========  ==========================================================
 
-A write to a low word is held in a staging register and does not reach the
-table. A write to a high word writes the whole entry, with the staged low word,
-and answers once the entry is written. A read of either word reads the entry
-from the table. The weight table is uninitialized after power-up and after
-BIST.
+Writes to either word of the window go into one 64-bit staging register, byte
+by byte as ``wstrb`` selects. A write to a low word stops there. A write to a
+high word then writes the whole staging register into the entry, and answers
+once the entry is written. A byte that the high-word write does not select
+keeps its last staged value. A read of either word reads the entry from the
+table. The weight table is uninitialized after power-up and after BIST.
 
-``CARRIER_STEP`` is read when a descriptor is accepted, and its value then
+Descriptor lookups have priority at the weight table. An AXI access to the
+window also waits while a descriptor is held in the top for a channel whose
+queue is full, so its response can take up to about one pulse period. A core
+reset during a weight write answers ``SLVERR``, and the entry may or may not
+have been written.
+
+``CARRIER_STEP`` is an unsigned phase step per bin. It is read when a descriptor is accepted, and its value then
 goes with that descriptor.
 
 Arithmetic
@@ -422,8 +431,9 @@ Channel load packet: the header carries the top's header fields with, in
 [47:32], the count of descriptors accepted before the load. Record beats are
 passed unchanged. ``cload_last`` marks the last beat.
 
-A channel takes a new descriptor packet while it holds fewer than two waiting
-pulses. It returns one channel profile per descriptor, in order, and a
+A channel takes a new descriptor packet while it holds fewer than two pulses.
+A pulse is held from its packet's last beat until its last bin update is
+written back, so the pulse being accumulated counts as one of the two. It returns one channel profile per descriptor, in order, and a
 descriptor with zero centers returns a zero profile.
 
 Throughput
