@@ -28,10 +28,11 @@ ssp_channel_synth = $(rtl_common) $(wildcard rtl/channel/*.sv) flow/lib/synth.mk
   $(addprefix constraints/ssp_channel.,flow.sdc func.sdc common.sdc)
 ssp_channel_floorplan = $(floorplan_common) $(addprefix flow/ssp_channel/,floorplan.mk floorplan.tcl pdn.tcl)
 ssp_channel_place = $(place_common) $(wildcard $(addprefix flow/ssp_channel/,pins.tcl place.tcl))
-ssp_channel_abstract = flow/ssp_channel/config.mk
+ssp_channel_abstract = flow/ssp_channel/config.mk flow/lib/abstract.tcl
 
+channel_views = $(addprefix build/ssp_channel/results/ihp-sg13g2/ssp_channel/base/,ssp_channel.lef ssp_channel_slow.lib ssp_channel_fast.lib)
 ssp_top_synth = $(rtl_common) $(wildcard rtl/top/*.sv) flow/lib/synth.mk flow/ssp_top/config.mk \
-  $(addprefix constraints/ssp_top.,flow.sdc func.sdc common.sdc)
+  $(addprefix constraints/ssp_top.,flow.sdc func.sdc common.sdc) $(channel_views)
 ssp_top_floorplan = $(floorplan_common) $(addprefix flow/ssp_top/,floorplan.mk outline.tcl floorplan.tcl pdn.tcl taps.tcl)
 ssp_top_place = $(place_common) $(wildcard $(addprefix flow/ssp_top/,pins.tcl place.tcl))
 
@@ -63,8 +64,8 @@ $(eval $(call stage,ssp_channel,place,$(channel_stamps)/floorplan.done,do-place)
 # Write each corner's view in a session of its own, so that the fast view
 # does not get the slow clock-to-output
 $(eval $(call stage,ssp_channel,abstract,$(channel_stamps)/place.done,\
-  ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract && \
-  $$(call orfs,ssp_channel) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract))
+  CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow run && \
+  $$(call orfs,ssp_channel) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast run))
 
 $(eval $(call stage,ssp_top,synth,$(channel_stamps)/abstract.done,do-yosys-canonicalize do-yosys do-1_synth))
 $(eval $(call stage,ssp_top,floorplan,$(top_stamps)/synth.done,do-floorplan))
@@ -116,17 +117,21 @@ ci-flow: ssp_channel-place
 	$(call run_script,ssp_channel,flow/check/floorplan.tcl)
 
 # Bad inputs, each of which must fail its check
+# Both checks must pass on the placed channel first, so that each failure
+# below comes from its bad input alone.
 .PHONY: check-cases
-check-cases: ssp_channel-place
+check-cases: ci-flow
 	@failed=0; \
 	for case in $(sort $(wildcard tests/cases/placed_*.tcl tests/cases/floorplan_*.tcl)); do \
 	  check=flow/check/$${case#tests/cases/}; check=$${check%%_*}.tcl; \
 	  log=$(BUILD)/ssp_channel/cases/$$(basename $$case .tcl).log; mkdir -p $$(dirname $$log); \
-	  if $(call orfs,ssp_channel) RUN_SCRIPT=$(CURDIR)/$$check CHECK_CASE=$(CURDIR)/$$case \
-	       RUN_LOG_NAME_STEM=case run > $$log 2>&1; then \
-	    echo "NOT CAUGHT $$case by $$check"; failed=1; \
+	  $(call orfs,ssp_channel) RUN_SCRIPT=$(CURDIR)/$$check CHECK_CASE=$(CURDIR)/$$case \
+	    RUN_LOG_NAME_STEM=case run > $$log 2>&1; \
+	  status=$$?; first=$$(grep -m1 '^FAIL' $$log); \
+	  if [ $$status -ne 0 ] && [ -n "$$first" ]; then \
+	    echo "caught $$case: $$first"; \
 	  else \
-	    echo "caught $$case by $$check: $$(grep -m1 '^FAIL' $$log)"; \
+	    echo "NOT CAUGHT $$case (exit $$status)"; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed

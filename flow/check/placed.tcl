@@ -15,7 +15,9 @@ proc fail {message} {
 # Read the committed constraints, watching for objects that match nothing
 puts "check: constraints in $::env(SDC_FILE)"
 utl::teeStringBegin
-read_sdc $::env(SDC_FILE)
+if {[catch {read_sdc $::env(SDC_FILE)} message]} {
+  fail "constraints stop: $message"
+}
 if {[info exists ::env(CHECK_CASE)]} {
   puts "applying bad input $::env(CHECK_CASE)"
   source $::env(CHECK_CASE)

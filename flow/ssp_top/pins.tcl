@@ -1,7 +1,7 @@
 # Top pins
 
 set block [ord::get_db_block]
-set dbu [double [$block getDbUnitsPerMicron]]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set spine_west [expr {[[[$block findInst u_channel1] getBBox] xMax] / $dbu}]
 set spine_east [expr {[[[$block findInst u_channel2] getBBox] xMin] / $dbu}]
 set strip_top [expr {[[[$block findInst u_channel0] getBBox] yMin] / $dbu}]

@@ -1,2 +1,2 @@
-# Input delay on a misspelled bus
-set_input_delay 1.0 -clock core_clk [get_ports {cload_date[*]}]
+# False path to a misspelled port
+set_false_path -to [get_ports cprof_lst]
