@@ -1,8 +1,10 @@
 # Global routing layers
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Keep Metal2 and Metal3 free for pin access, which halves detailed routing
+# Leave Metal2 and Metal3 room for pin access, where detailed routing spends
+# most of its time on this kit
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
