@@ -137,8 +137,13 @@ check-cases: ci-flow
 	exit $$failed
 
 # Layout pictures
+# The strip is four times as wide as tall, so it gets twice the width.
 .PHONY: pictures
 pictures: runs/ssp_channel_place.png runs/ssp_top_place.png
 
+picture_width_ssp_channel = 640
+picture_width_ssp_top = 1280
+
 runs/%_place.png: $(BUILD)/%/stamps/place.done flow/lib/picture.tcl
-	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/lib/picture.tcl PICTURE=$(CURDIR)/$@ RUN_LOG_NAME_STEM=picture run
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/lib/picture.tcl PICTURE=$(CURDIR)/$@ \
+	  PICTURE_WIDTH=$(picture_width_$*) RUN_LOG_NAME_STEM=picture run
