@@ -30,7 +30,7 @@ ssp_channel_floorplan = $(floorplan_common) $(addprefix flow/ssp_channel/,floorp
 ssp_channel_place = $(place_common) $(wildcard $(addprefix flow/ssp_channel/,pins.tcl place.tcl))
 ssp_channel_abstract = flow/ssp_channel/config.mk flow/lib/abstract.tcl
 
-channel_views = $(addprefix build/ssp_channel/results/ihp-sg13g2/ssp_channel/base/,ssp_channel.lef ssp_channel_slow.lib ssp_channel_fast.lib)
+channel_views = $(addprefix build/ssp_channel/results/ihp-sg13g2/ssp_channel/base/,ssp_channel.lef ssp_channel_slow.lib ssp_channel_typ.lib ssp_channel_fast.lib)
 ssp_top_synth = $(rtl_common) $(wildcard rtl/top/*.sv) flow/lib/synth.mk flow/ssp_top/config.mk \
   $(addprefix constraints/ssp_top.,flow.sdc func.sdc common.sdc) $(channel_views)
 ssp_top_floorplan = $(floorplan_common) $(addprefix flow/ssp_top/,floorplan.mk outline.tcl floorplan.tcl pdn.tcl taps.tcl)
@@ -47,7 +47,7 @@ $(BUILD)/$(1)/stamps/$(2).sha: FORCE
 
 $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).sha $(3)
 	@echo "== $(1) $(2)"
-	$$(call orfs,$(1)) $(4)
+	$(4)
 	@touch $$@
 
 .PHONY: $(1)-$(2)
@@ -57,19 +57,23 @@ endef
 channel_stamps = $(BUILD)/ssp_channel/stamps
 top_stamps = $(BUILD)/ssp_top/stamps
 
-$(eval $(call stage,ssp_channel,synth,,do-yosys-canonicalize do-yosys do-1_synth))
-$(eval $(call stage,ssp_channel,floorplan,$(channel_stamps)/synth.done,do-floorplan))
-$(eval $(call stage,ssp_channel,place,$(channel_stamps)/floorplan.done,do-place))
+synth_steps = do-yosys-canonicalize do-yosys do-1_synth
+
+$(eval $(call stage,ssp_channel,synth,,$(call orfs,ssp_channel) $(synth_steps)))
+$(eval $(call stage,ssp_channel,floorplan,$(channel_stamps)/synth.done,$(call orfs,ssp_channel) do-floorplan))
+$(eval $(call stage,ssp_channel,place,$(channel_stamps)/floorplan.done,$(call orfs,ssp_channel) do-place))
 
 # Write each corner's view in a session of its own, so that the fast view
 # does not get the slow clock-to-output
-$(eval $(call stage,ssp_channel,abstract,$(channel_stamps)/place.done,\
-  CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow run && \
-  $$(call orfs,ssp_channel) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast run))
+channel_view = $(call orfs,ssp_channel) CORNERS=$(1) RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
+  RUN_LOG_NAME_STEM=abstract_$(1) run
 
-$(eval $(call stage,ssp_top,synth,$(channel_stamps)/abstract.done,do-yosys-canonicalize do-yosys do-1_synth))
-$(eval $(call stage,ssp_top,floorplan,$(top_stamps)/synth.done,do-floorplan))
-$(eval $(call stage,ssp_top,place,$(top_stamps)/floorplan.done,do-place))
+$(eval $(call stage,ssp_channel,abstract,$(channel_stamps)/place.done,\
+  $(call channel_view,slow) && $(call channel_view,typ) && $(call channel_view,fast)))
+
+$(eval $(call stage,ssp_top,synth,$(channel_stamps)/abstract.done,$(call orfs,ssp_top) $(synth_steps)))
+$(eval $(call stage,ssp_top,floorplan,$(top_stamps)/synth.done,$(call orfs,ssp_top) do-floorplan))
+$(eval $(call stage,ssp_top,place,$(top_stamps)/floorplan.done,$(call orfs,ssp_top) do-place))
 
 .PHONY: synth place
 synth: ssp_channel-synth ssp_top-synth

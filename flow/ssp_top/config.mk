@@ -10,6 +10,7 @@ CHANNEL_VIEWS = $(PROJECT_DIR)/build/ssp_channel/results/ihp-sg13g2/ssp_channel/
 export ADDITIONAL_LEFS += $(CHANNEL_VIEWS)/ssp_channel.lef
 export ADDITIONAL_SLOW_LIBS += $(CHANNEL_VIEWS)/ssp_channel_slow.lib
 export ADDITIONAL_FAST_LIBS += $(CHANNEL_VIEWS)/ssp_channel_fast.lib
+export ADDITIONAL_TYP_LIBS += $(CHANNEL_VIEWS)/ssp_channel_typ.lib
 
 # Sources, with the channel taken from its Liberty view
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/ssp_pkg.sv \
