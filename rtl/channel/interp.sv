@@ -34,9 +34,9 @@ module interp
   logic gated_clk;
   logic [1:0] record_slot;
   logic [M-1:0][41:0] product;
-  logic [1:0] valid_stage;
-  logic [1:0] last_stage;
-  logic [1:0][1:0] slot_stage;
+  logic [2:0] valid_stage;
+  logic [2:0] last_stage;
+  logic [2:0][1:0] slot_stage;
   logic signed [33:0] total_i;
   logic signed [33:0] total_q;
   logic [41:0] total_range;
@@ -56,8 +56,10 @@ module interp
     localparam int OPERAND_WIDTH = multiplier_is_wide(multiplier) ? WIDE : NARROW;
 
     logic signed [OPERAND_WIDTH-1:0] operand;
+    logic signed [OPERAND_WIDTH-1:0] operand_stage;
     logic [15:0] weight_ahead;
     logic [15:0] weight;
+    logic [15:0] weight_stage;
 
     // Select the weight a cycle ahead of the record
     always_comb begin
@@ -90,6 +92,12 @@ module interp
       end
     end
 
+    // Register the selected field and its weight ahead of the partial products
+    always_ff @(posedge gated_clk) begin
+      operand_stage <= operand;
+      weight_stage <= weight;
+    end
+
     // Split the weight of a 16-bit field, and the field itself when it is 25 bits wide,
     // so that every partial product is at most 17 by 9 bits
     if (OPERAND_WIDTH == NARROW) begin : g_narrow
@@ -97,8 +105,8 @@ module interp
       logic signed [24:0] high;
 
       always_ff @(posedge gated_clk) begin
-        low <= operand * $signed({1'b0, weight[7:0]});
-        high <= operand * $signed({1'b0, weight[15:8]});
+        low <= operand_stage * $signed({1'b0, weight_stage[7:0]});
+        high <= operand_stage * $signed({1'b0, weight_stage[15:8]});
         product[multiplier] <= 42'(low) + (42'(high) << 8);
       end
     end else begin : g_wide
@@ -109,9 +117,9 @@ module interp
       always_ff @(posedge gated_clk) begin
         logic [41:0] sum_bits;
         logic [41:0] carry_bits;
-        low <= $signed({1'b0, weight}) * $signed({1'b0, operand[7:0]});
-        middle <= $signed({1'b0, weight}) * $signed({1'b0, operand[15:8]});
-        high <= $signed({1'b0, weight}) * $signed(operand[24:16]);
+        low <= $signed({1'b0, weight_stage}) * $signed({1'b0, operand_stage[7:0]});
+        middle <= $signed({1'b0, weight_stage}) * $signed({1'b0, operand_stage[15:8]});
+        high <= $signed({1'b0, weight_stage}) * $signed(operand_stage[24:16]);
         {carry_bits, sum_bits} = carry_save(42'(low), 42'(middle) << 8, 42'(high) << 16);
         product[multiplier] <= sum_bits + carry_bits;
       end
@@ -121,17 +129,17 @@ module interp
   // Slot tags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_stage <= 2'd0;
-      last_stage <= 2'd0;
+      valid_stage <= 3'd0;
+      last_stage <= 3'd0;
       total_valid <= 1'b0;
       total_last <= 1'b0;
       blend_valid <= 1'b0;
       blend_last <= 1'b0;
     end else if (advance) begin
-      valid_stage <= {valid_stage[0], record_valid};
-      last_stage <= {last_stage[0], record_last};
-      total_valid <= valid_stage[1] & (slot_stage[1] == 2'(SLOT_LAST));
-      total_last <= last_stage[1];
+      valid_stage <= {valid_stage[1:0], record_valid};
+      last_stage <= {last_stage[1:0], record_last};
+      total_valid <= valid_stage[2] & (slot_stage[2] == 2'(SLOT_LAST));
+      total_last <= last_stage[2];
       blend_valid <= total_valid;
       blend_last <= total_last;
     end
@@ -140,7 +148,7 @@ module interp
   always_ff @(posedge clk) begin
     record_slot <= record_slot_ahead;
     if (advance) begin
-      slot_stage <= {slot_stage[0], record_slot};
+      slot_stage <= {slot_stage[1:0], record_slot};
     end
   end
 
@@ -149,14 +157,14 @@ module interp
     logic [41:0] sum_bits [3];
     logic [41:0] carry_bits [3];
     logic [41:0] value;
-    sum_bits[0] = (slot_stage[1] == 2'd0) ? 42'd16384 : 42'(total_i);
-    sum_bits[1] = (slot_stage[1] == 2'd0) ? 42'd16384 : 42'(total_q);
-    sum_bits[2] = (slot_stage[1] == 2'd0) ? 42'd0 : total_range;
+    sum_bits[0] = (slot_stage[2] == 2'd0) ? 42'd16384 : 42'(total_i);
+    sum_bits[1] = (slot_stage[2] == 2'd0) ? 42'd16384 : 42'(total_q);
+    sum_bits[2] = (slot_stage[2] == 2'd0) ? 42'd0 : total_range;
     for (int field = 0; field < 3; field++) begin
       carry_bits[field] = '0;
     end
     for (int slot = 0; slot < CENTER_CYCLES; slot++) begin
-      if (slot_stage[1] == 2'(slot)) begin
+      if (slot_stage[2] == 2'(slot)) begin
         for (int multiplier = 0; multiplier < M; multiplier++) begin
           value = product[multiplier];
           {carry_bits[product_field(slot, multiplier)], sum_bits[product_field(slot, multiplier)]} =
