@@ -8,7 +8,10 @@ source constraints/ssp_channel.func.sdc
 unset_case_analysis [get_ports scan_en]
 
 # Scan enable as a boundary input
-set_input_delay {*}$core_outside -max $top_share [get_ports scan_en]
+# The scan enable changes only between shift and capture, a scan clock period (40 ns) away from any functional
+# edge, so it gets the top's nominal 1 ns here rather than the 40% share of a functional stream. With that share,
+# its fanout into the falling-edge macro input registers used up the whole half period.
+set_input_delay {*}$core_outside -max 1.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 
 # Clock the asynchronous pins for the flow's checks
