@@ -63,15 +63,15 @@ port                        dir    edge    clock      meaning
 Clocks and resets
 -----------------
 
-=============  ========  =========  ===============================================
-port           period    domain     notes
-=============  ========  =========  ===============================================
-``core_clk``   8.695 ns  core       datapath, all memories, memory BIST
-``reg_clk``    17.39 ns  register   AXI4-Lite slave and register file
-``scan_clk``   40 ns     scan       scan shift only
-``core_rst_n`` --        core       active low, asynchronous at the pin
-``reg_rst_n``  --        register   active low, asynchronous at the pin
-=============  ========  =========  ===============================================
+==============  ========  =========  ===============================================
+port            period    domain     notes
+==============  ========  =========  ===============================================
+``core_clk``    8.695 ns  core       datapath, all memories, memory BIST
+``reg_clk``     17.39 ns  register   AXI4-Lite slave and register file
+``scan_clk``    40 ns     scan       scan shift only
+``core_rst_n``            core       active low, asynchronous at the pin
+``reg_rst_n``             register   active low, asynchronous at the pin
+==============  ========  =========  ===============================================
 
 ``reg_clk`` must be ``core_clk`` divided by two from the same source, with
 its rising edges on every second rising edge of ``core_clk``. Paths between
@@ -278,20 +278,20 @@ to an address that is not listed reads zero, ignores the write and answers
 ``OKAY``. A write to a read-only register is ignored and answers ``OKAY``.
 Register bits that the table does not list read zero.
 
-========  ================  ======  ===========  ===========================================
-address   name              access  reset        meaning
-========  ================  ======  ===========  ===========================================
-0x000     ``ID``            RO      0x5353_5001  block identifier and version
-0x004     ``STATUS``        RO      0            [0] core_ready, [1] mbist_done,
-                                                 [2] mbist_fail
-0x008     ``PROFILE_COUNT`` RO      0            composite profiles sent since the last
-                                                 core reset, wrapping
-0x010     ``CARRIER_STEP0`` RW      0            [15:0] carrier phase step of channel 0
-0x014     ``CARRIER_STEP1`` RW      0            channel 1
-0x018     ``CARRIER_STEP2`` RW      0            channel 2
-0x01C     ``CARRIER_STEP3`` RW      0            channel 3
-0x800     ``WEIGHT``        RW      --           weight table, 0x800 to 0xFFF
-========  ================  ======  ===========  ===========================================
+========  ==================  ======  ===========  ===========================================
+address   name                access  reset        meaning
+========  ==================  ======  ===========  ===========================================
+0x000     ``ID``              RO      0x5353_5001  block identifier and version
+0x004     ``STATUS``          RO      0            [0] core_ready, [1] mbist_done,
+                                                   [2] mbist_fail
+0x008     ``PROFILE_COUNT``   RO      0            composite profiles sent since the last
+                                                   core reset, 32 bits, wrapping
+0x010     ``CARRIER_STEP0``   RW      0            [15:0] carrier phase step of channel 0
+0x014     ``CARRIER_STEP1``   RW      0            channel 1
+0x018     ``CARRIER_STEP2``   RW      0            channel 2
+0x01C     ``CARRIER_STEP3``   RW      0            channel 3
+0x800     ``WEIGHT``          RW                   weight table, 0x800 to 0xFFF
+========  ==================  ======  ===========  ===========================================
 
 Entry e of the weight table lies at ``0x800 + 8e`` (low word) and
 ``0x804 + 8e`` (high word):
@@ -389,31 +389,31 @@ Channel partition ports
 inside the channel, and the top puts a register slice at its own end of every
 stream.
 
-===================  =====  =========================================================
-port                 dir    meaning
-===================  =====  =========================================================
-``core_clk``         in     core clock, or the scan clock in shift mode
-``core_rst_n``       in     core reset, synchronized inside the channel
-``cdesc_valid``      in     channel descriptor packet, four beats
-``cdesc_data[63:0]`` in
-``cdesc_last``       in     marks beat 3
-``cdesc_ready``      out
-``cload_valid``      in     channel load packet, header and records
-``cload_data[63:0]`` in
-``cload_last``       in     marks the last beat
-``cload_ready``      out
-``cprof_valid``      out    channel profile, 256 beats, in the profile format
-``cprof_data[63:0]`` out
-``cprof_last``       out    marks beat 255
-``cprof_ready``      in
-``test_mode``        in     scan test mode
-``scan_en``          in     scan shift enable
-``scan_in[3:0]``     in     scan chain inputs
-``scan_out[3:0]``    out    scan chain outputs
-``mbist_en``         in     raw BIST request, synchronized inside the channel
-``mbist_done``       out    the channel's BIST has finished
-``mbist_fail``       out    a macro of the channel failed
-===================  =====  =========================================================
+====================  =====  =========================================================
+port                  dir    meaning
+====================  =====  =========================================================
+``core_clk``          in     core clock, or the scan clock in shift mode
+``core_rst_n``        in     core reset, synchronized inside the channel
+``cdesc_valid``       in     channel descriptor packet, four beats
+``cdesc_data[63:0]``  in
+``cdesc_last``        in     marks beat 3
+``cdesc_ready``       out
+``cload_valid``       in     channel load packet, header and records
+``cload_data[63:0]``  in
+``cload_last``        in     marks the last beat
+``cload_ready``       out
+``cprof_valid``       out    channel profile, 256 beats, in the profile format
+``cprof_data[63:0]``  out
+``cprof_last``        out    marks beat 255
+``cprof_ready``       in
+``test_mode``         in     scan test mode
+``scan_en``           in     scan shift enable
+``scan_in[3:0]``      in     scan chain inputs
+``scan_out[3:0]``     out    scan chain outputs
+``mbist_en``          in     raw BIST request, synchronized inside the channel
+``mbist_done``        out    the channel's BIST has finished
+``mbist_fail``        out    a macro of the channel failed
+====================  =====  =========================================================
 
 Channel descriptor packet:
 

@@ -122,7 +122,8 @@ shift mode.
 mode       case analysis                                 clocks                  use
 =========  ============================================  ======================  ===============================
 ``func``   ``test_mode`` = 0, ``scan_en`` = 0,           ``core_clk``,           normal operation
-           ``mbist_en`` = 0                              ``reg_clk``
+           ``mbist_en`` free, bounded as an              ``reg_clk``
+           asynchronous input
 ``shift``  ``test_mode`` = 1, ``scan_en`` = 1,           ``scan_clk``            shift through all 20 chains
            both resets inactive
 ``mbist``  ``test_mode`` = 0, ``scan_en`` = 0,           ``core_clk``,           memory BIST at speed
@@ -403,13 +404,34 @@ off 18,000 cells, the planned size on this page is corrected to the measured
 count, and the channel outline is derived again from it. The counts come from
 the first synthesis of the full channel at each M.
 
-.. csv-table:: Channel cell count by number of multipliers
-   :header: "M", "cells", "cells without buffers and ties"
-   :widths: 10, 30, 30
+.. csv-table:: Channel cell count by number of multipliers, first synthesis (runs r01)
+   :header: "M", "cells", "cells without buffers and ties", "cycles per pulse", "PRF"
+   :widths: 10, 20, 30, 20, 20
 
-   3, ,
-   4, ,
-   6, ,
+   3, "37,777", "29,870", 796, 144.5 kHz
+   4, "43,240", "34,210", 668, 172.2 kHz
+   6, "77,660", "38,025", 540, 213.0 kHz
+
+M = 3 is nearest 18,000 cells by either count, so ``INTERP_MULTIPLIERS`` is 3.
+The testbench's workload then measures 772 cycles a pulse, a PRF of 149 kHz,
+within the 796 cycles that the throughput formula allows.
+
+The channel is still well above 18,000 cells, so the planned size is corrected
+to the measured one. The top's own logic came out below its estimate.
+
+=========  ================  ======================================  =========================
+level      planned before    measured, without buffers and ties      planned now
+=========  ================  ======================================  =========================
+channel    18,000            29,971 (37,527 with them), runs r03     30,000
+top        14,000            10,035 (10,645 with them), runs r04     10,000
+block      86,000            130,000 with buffers and ties           130,000
+=========  ================  ======================================  =========================
+
+The channel outline follows from the measured cell area of 517,000 µm² (runs
+r03): (517,000 + 492,738) / 0.53 = 1,905,000 µm², so a core of about 1,512 x
+1,260 µm. The flow places the channel on a core of 1,540 x 1,285 µm (die
+1,559.52 x 1,300.32 µm), at 52.8% utilization after placement. The top's die
+is 6,657.6 x 1,655.64 µm, a ratio of 4.02.
 
 Integration notes
 -----------------
