@@ -43,6 +43,8 @@ module desc_dist (
   logic [3:0][1:0]  beat_count;
   logic [3:0][63:0] beats;
   logic [3:0]   slice_ready;
+  logic [3:0]   slice_ready_seen;
+  logic [3:0]   bus_valid_last;
   logic [3:0]   offer;
   logic [3:0]   send;
   logic [1:0]   send_channel;
@@ -139,9 +141,23 @@ module desc_dist (
     end
   end
 
-  // Pick the lowest channel whose slice is free. A channel with a beat on the
-  // bus is skipped, so every bus beat finds its slice ready a cycle later.
-  assign offer = slot_valid & slice_ready & ~bus_valid;
+  // Read each slice's ready through a register in the spine
+  // The slices sit at the channel end of the strip, so their ready is a cycle
+  // old here. A beat sent in either of the last two cycles has not shown in
+  // it yet, so those channels are skipped, and every bus beat still finds its
+  // single-entry slice empty a cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slice_ready_seen <= 4'd0;
+      bus_valid_last   <= 4'd0;
+    end else begin
+      slice_ready_seen <= slice_ready;
+      bus_valid_last   <= bus_valid;
+    end
+  end
+
+  // Pick the lowest channel whose slice is free
+  assign offer = slot_valid & slice_ready_seen & ~bus_valid & ~bus_valid_last;
 
   always_comb begin
     send_channel = 2'd0;
