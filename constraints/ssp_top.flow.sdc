@@ -11,6 +11,13 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_outside -max 1.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 
+# Leave the scan enable's setup to the shift mode
+# It crosses the strip from the west pins to every register, and at speed only hold matters: the functional
+# and BIST modes hold it at 0, and the shift mode times it against the 40 ns scan clock. Timed against the core
+# clock here, it failed by 1.65 ns into the weight table's falling-edge registers and drew repair away from
+# real paths.
+set_false_path -setup -from [get_ports scan_en]
+
 # Clock the asynchronous pins for the flow's checks
 # OpenSTA reports an endpoint that only set_max_delay reaches as unconstrained. A zero input delay clears that
 # report, while the bounds of the functional mode still set the timing of these paths.
