@@ -36,11 +36,12 @@ ssp_top_synth = $(rtl_common) $(wildcard rtl/top/*.sv) flow/lib/synth.mk flow/ss
 ssp_top_floorplan = $(floorplan_common) $(addprefix flow/ssp_top/,floorplan.mk outline.tcl floorplan.tcl pdn.tcl taps.tcl)
 ssp_top_place = $(place_common) $(wildcard $(addprefix flow/ssp_top/,pins.tcl place.tcl))
 
-# Run an ORFS stage once its inputs change in content. The hash file is
-# rewritten only when the hash differs, so a restored build folder with
-# fresh checkout dates is not rebuilt.
+# Run a stage once its inputs change in content. The hash file is rewritten
+# only when the hash differs, so a restored build folder with fresh checkout
+# dates is not rebuilt. The previous stage runs first, because its results
+# can be inputs of this one.
 define stage
-$(BUILD)/$(1)/stamps/$(2).sha: FORCE
+$(BUILD)/$(1)/stamps/$(2).sha: FORCE | $(3)
 	@mkdir -p $$(@D)
 	@sha256sum $$(sort $$($(1)_$(2))) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -151,3 +152,27 @@ picture_width_ssp_top = 1280
 runs/%_place.png: $(BUILD)/%/stamps/place.done flow/lib/picture.tcl
 	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/lib/picture.tcl PICTURE=$(CURDIR)/$@ \
 	  PICTURE_WIDTH=$(picture_width_$*) RUN_LOG_NAME_STEM=picture run
+
+# Continuous integration
+# The function checks and the channel's flow run side by side, each with its
+# own output folder, since a sign-off run empties its folder first.
+SIGNOFF_JOBS ?= 6
+early = $(BUILD)/signoff/early
+
+.PHONY: ci ci-function ci-xcheck ci-layout
+ci:
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-function ci-xcheck ci-layout
+	@echo "ci: all checks passed"
+
+ci-function:
+	signoff run signoff/ssp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/function
+
+ci-xcheck:
+	tests/xcheck/run.sh
+
+ci-layout: check-cases ssp_top-synth
+	signoff run signoff/ssp_channel.toml --early $(call results,ssp_channel)/3_place.odb \
+	  --out $(early)/ssp_channel
+	signoff run signoff/ssp_top.toml --early $(call results,ssp_top)/1_2_yosys.v \
+	  --out $(early)/ssp_top

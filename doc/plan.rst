@@ -430,7 +430,7 @@ block      86,000            130,000 with buffers and ties           130,000
 The channel outline follows from the measured cell area of 517,000 µm² (runs
 r03): (517,000 + 492,738) / 0.53 = 1,905,000 µm², so a core of about 1,512 x
 1,260 µm. The flow places the channel on a core of 1,540 x 1,285 µm (die
-1,559.52 x 1,300.32 µm), at 52.8% utilization after placement. The top's die
+1,559.52 x 1,300.32 µm), at 52.7% utilization after placement. The top's die
 is 6,657.6 x 1,655.64 µm, a ratio of 4.02.
 
 Integration notes
