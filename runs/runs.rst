@@ -1,0 +1,21 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at the slow corner
+with the flow's constraints, 5% derate and setup uncertainty, ideal clocks and
+placement parasitics; hold is at the fast corner. Area is standard cells
+without macros. Overflow and DRC count wait for global and detailed routing.
+
+=====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
+run    what                        stage        WNS (ns)  TNS (ns)  hold      overflow  DRC    area (µm²)
+=====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
+r01    channel at M = 3, 4, 6      synthesis
+r02    channel, RTL 37bf3e3        placement    -1.32     -307.85   +0.16                      
+r03    channel, RTL dc773ab        placement    -0.35     -0.35     +0.16                      551,000
+r04    top, RTL 2ee0850            placement    -8.67     -28.40    -0.30                      386,000
+=====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
+
+- `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.
+- `r02 <r02_channel_place.rst>`_, the blend's select path and the scan enable.
+- `r03 <r03_channel_place.rst>`_, the channel within 5% of the period.
+- `r04 <r04_top_place.rst>`_, the top after the descriptor bus fix.

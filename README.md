@@ -1,0 +1,111 @@
+# Yellowthroat-SSP
+
+Yellowthroat-SSP is the four-channel scattering-center signature player of a
+hardware-in-the-loop radar target generator. For every pulse, each channel
+blends the center records of the four aspect cells around the commanded aspect,
+rotates every center by its carrier and Doppler phase and accumulates it into
+two range bins. The top adds the four channel profiles and streams the
+composite profile to the waveform convolution engine. It is built in IHP
+SG13G2 at 115 MHz, as one channel partition (`ssp_channel`) hardened once and
+placed four times under the top (`ssp_top`), with 19 SRAM macros.
+
+![Placed top level](runs/ssp_top_place.png)
+
+The design is **not signed off**. Both levels are synthesized and placed at full
+size on their floorplans; clock trees, routing, GDS and the whole sign-off run
+are the next stage.
+
+## Targets and results
+
+Each figure names the run that made it. Runs r01 to r04 are recorded in
+[runs/runs.rst](runs/runs.rst), and the last of them used the RTL and
+constraints of commit `d56d225`. Bench, mutant and coverage figures are from
+`signoff run signoff/ssp_top.toml --only design,bench,coverage,mutants` on that
+same RTL.
+
+| target | specification | measured | status |
+|---|---|---|---|
+| core clock, slow corner | 8.695 ns (115 MHz) | channel placed worst slack −0.35 ns (r03); top register paths +0.30 ns, top scan outputs −8.67 ns (r04) | channel within the 0.43 ns allowed at placement; top scan outputs open until its chains are stitched |
+| register clock | 17.39 ns | met at placement (r04) | not routed |
+| scan shift | 40 ns | chains stitched in the placed channel, 4 x 974 to 977 flops (r03) | top chains and lock-ups open |
+| hold, fast corner | 0.05 ns uncertainty | channel +0.16 ns, top −0.30 ns at placement with ideal clocks (r03, r04) | repaired after the tree, not yet |
+| throughput, M = 3 | at most 796 cycles a pulse | 772 cycles, 149 kHz (bench run `workload`) | met |
+| channel cells | planned 30,000 (was 18,000) | 29,971 without buffers and ties (r03) | plan corrected |
+| top's own cells | planned 10,000 (was 14,000) | 10,058 without buffers and ties (r04) | plan corrected |
+| channel utilization | 53%, 1.2:1 | 52.7%, core 1,540 x 1,285 µm (r03) | met |
+| top outline | 4:1 strip | die 6,657.6 x 1,655.64 µm, 4.02:1 (r04) | met |
+| skew, insertion | 0.6 / 0.8 ns, 5.1 ns | no clock tree yet | open |
+| static IR drop | 0.7% channel, 0.9% top | not run | open |
+| DRC, LVS | clean | no GDS yet | open |
+| testbench | 12 runs pass | 12 of 12 pass on the RTL | met |
+| mutants | 26 of 30, 14 of 20 | 26 of 30 and 16 of 20; 27 and 18 with `--seed 2` | met, eight survivors explained below |
+| coverage | 90% lines and branches | 100% of lines, 100% of branches | met; joins CI at RTL freeze |
+
+Open items are listed in `signoff/pending` with their reasons.
+
+## Tools
+
+The project needs these installed tools:
+
+- `signoff`, the machine's sign-off command. It judges the bench, mutants,
+  coverage, constraints, timing, layout and the kit's DRC and LVS decks. Only
+  its SIGNOFF PASS is sign-off.
+- OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
+  Verilator, Icarus Verilog and KLayout.
+- The IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, with its SRAM macros.
+
+## Use
+
+The test command, which CI runs from a clean checkout in about 25 minutes:
+
+    make ci
+
+It runs `signoff run signoff/ssp_top.toml --only lock,design,bench,mutants`,
+the Icarus four-state start-up check (`tests/xcheck/run.sh`), the channel flow
+through placement with its placed checks and the bad inputs that each check
+must catch (`make check-cases`), the channel's abstract and the top's
+synthesis, and `signoff run --early` on both levels.
+
+Other targets:
+
+| target | result |
+|---|---|
+| `make ssp_channel-place`, `make ssp_top-place` | placed databases under `build/` |
+| `make ssp_channel-timing`, `make ssp_top-timing` | placed timing reports |
+| `make ssp_channel-check` | floorplan and scan targets of the placed channel |
+| `make sizing` | channel cell counts at 3, 4 and 6 multipliers |
+| `make pictures` | the layout pictures in `runs/` |
+
+A stage is redone only when the content of its inputs changes. `build/` may be
+a link to a cache folder.
+
+## Documents
+
+- `doc/plan.rst`: the specification, floorplan, clocking, budgets, sizing
+  decision and integration notes.
+- `doc/interface.rst`: ports, formats, register map, ordering rules, reset
+  behaviour and the bit-exact arithmetic.
+- `doc/design_review.rst`: the review findings and the run that covers each.
+
+## Known weaknesses
+
+- No clock tree, routing or GDS yet, so no figure above is a sign-off figure.
+  Placed timing uses ideal clocks and placement parasitics.
+- Channel scan chain 3 ends on a falling-edge macro input register, which costs
+  0.35 ns on `scan_out[3]` in functional timing (r03).
+- The top's chains 0 to 3 and the lock-up elements between clock trees are not
+  stitched yet.
+- The CORDIC's last step in the channel has 0.001 ns of placed slack (r03).
+- The top's `scan_out[4i+7:4i+4]` come straight from the channel pins, not from
+  a top register, until the top's chains are stitched to end beside the west
+  pins (r04).
+- Eight mutants survive the default draw. None can change an output of
+  `ssp_top`: with three multipliers a bin bank takes an update only every four
+  cycles, so the bin forwarding in `bin_accum` never selects, and a channel
+  never stalls while it accumulates, because the four channels read out in
+  step. The forwarding stays because the overlap of readout and the next
+  pulse relies on it for safety, and because four and six multipliers need it.
+  A bench of the channel alone, with `cprof_ready` dropped in mid-profile, would
+  reach four of them and is not written yet.
+- The placed figures use one scenario of the flow's constraints, in which the
+  scan enable is free. Sign-off times each mode apart, and that has not run.
