@@ -13,9 +13,13 @@ r01    channel at M = 3, 4, 6      synthesis
 r02    channel, RTL 37bf3e3        placement    -1.32     -307.85   +0.16                      
 r03    channel, RTL dc773ab        placement    -0.35     -0.35     +0.16                      551,000
 r04    top, RTL 2ee0850            placement    -8.67     -28.40    -0.30                      386,000
+r05    channel, chains restitched  placement    -0.49     -1.34     +0.17                      552,000
+r05    top, chains restitched      placement    -0.72     -1.96     -0.49                      388,000
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 - `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.
 - `r02 <r02_channel_place.rst>`_, the blend's select path and the scan enable.
 - `r03 <r03_channel_place.rst>`_, the channel within 5% of the period.
 - `r04 <r04_top_place.rst>`_, the top after the descriptor bus fix.
+- `r05 <r05_stitched_place.rst>`_, both levels with the chains stitched by
+  location, functional paths within 0.1 ns, scan inputs open.

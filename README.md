@@ -17,18 +17,18 @@ are the next stage.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs r01 to r04 are recorded in
-[runs/runs.rst](runs/runs.rst), and the last of them used the RTL and
-constraints of commit `d56d225`. Bench, mutant and coverage figures are from
-`signoff run signoff/ssp_top.toml --only design,bench,coverage,mutants` on that
-same RTL.
+Each figure names the run that made it. Runs r01 to r05 are recorded in
+[runs/runs.rst](runs/runs.rst). The last of them used the RTL and constraints
+of commit `d56d225` and the flow of commit `640d9d1`. Bench, mutant and
+coverage figures are from `signoff run signoff/ssp_top.toml --only
+design,bench,coverage,mutants` on the same RTL.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | channel placed worst slack −0.35 ns (r03); top register paths +0.30 ns, top scan outputs −8.67 ns (r04) | channel within the 0.43 ns allowed at placement; top scan outputs open until its chains are stitched |
+| core clock, slow corner | 8.695 ns (115 MHz) | register paths −0.09 ns in the channel, −0.07 ns in the top; scan inputs −0.49 ns and −0.72 ns (r05) | register paths within the 0.43 ns allowed at placement; scan inputs open; not routed |
 | register clock | 17.39 ns | met at placement (r04) | not routed |
-| scan shift | 40 ns | chains stitched in the placed channel, 4 x 974 to 977 flops (r03) | top chains and lock-ups open |
-| hold, fast corner | 0.05 ns uncertainty | channel +0.16 ns, top −0.30 ns at placement with ideal clocks (r03, r04) | repaired after the tree, not yet |
+| scan shift | 40 ns | four chains stitched by location in the placed channel (r03, r05) | top chains, lock-ups and the shift simulation open |
+| hold, fast corner | 0.05 ns uncertainty | channel +0.17 ns, top −0.49 ns at placement with ideal clocks (r05) | repaired after the tree, not yet |
 | throughput, M = 3 | at most 796 cycles a pulse | 772 cycles, 149 kHz (bench run `workload`) | met |
 | channel cells | planned 30,000 (was 18,000) | 29,971 without buffers and ties (r03) | plan corrected |
 | top's own cells | planned 10,000 (was 14,000) | 10,058 without buffers and ties (r04) | plan corrected |
@@ -56,7 +56,7 @@ The project needs these installed tools:
 
 ## Use
 
-The test command, which CI runs from a clean checkout in about 25 minutes:
+The test command, which CI runs from a clean checkout (21 minutes on 15 cores):
 
     make ci
 
@@ -91,14 +91,14 @@ a link to a cache folder.
 
 - No clock tree, routing or GDS yet, so no figure above is a sign-off figure.
   Placed timing uses ideal clocks and placement parasitics.
-- Channel scan chain 3 ends on a falling-edge macro input register, which costs
-  0.35 ns on `scan_out[3]` in functional timing (r03).
+- Each channel chain begins on a falling-edge macro input register, so the
+  scan inputs have half a period in functional timing: −0.49 ns in the
+  channel and −0.72 ns at the top (r05). Those registers belong in the middle
+  of the chains.
 - The top's chains 0 to 3 and the lock-up elements between clock trees are not
   stitched yet.
-- The CORDIC's last step in the channel has 0.001 ns of placed slack (r03).
 - The top's `scan_out[4i+7:4i+4]` come straight from the channel pins, not from
-  a top register, until the top's chains are stitched to end beside the west
-  pins (r04).
+  a top register, until the top's chains are stitched.
 - Eight mutants survive the default draw. None can change an output of
   `ssp_top`: with three multipliers a bin bank takes an update only every four
   cycles, so the bin forwarding in `bin_accum` never selects, and a channel
