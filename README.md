@@ -109,3 +109,12 @@ a link to a cache folder.
   reach four of them and is not written yet.
 - The placed figures use one scenario of the flow's constraints, in which the
   scan enable is free. Sign-off times each mode apart, and that has not run.
+- The channel's core grid has no Metal5 straps yet, only TopMetal1 and the
+  Metal5 grids over the SRAMs, because the grid generator stopped with
+  "Unable to repair all channels" where Metal1 rails ran parallel to Metal5
+  straps. The upright weight table's grid uses TopMetal1 straps for the same
+  reason. Both fall short of the grid layers of the plan.
+- The channel views are written after a trial clock tree that is built in the
+  view's session only, since the placed channel has no tree.
+- About 4,400 tie cells (32,000 µm²) feed the reset pins of flip-flops that have
+  no reset, because every flip-flop of the kit has one.
