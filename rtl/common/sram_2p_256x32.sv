@@ -27,8 +27,10 @@ module sram_2p_256x32 (
   logic [31:0] bist_write_data_q;
   logic [31:0] macro_data;
 
-  // Launch macro inputs on the falling edge, which covers the macro input hold
-  always_ff @(negedge clk) begin
+  // Launch macro inputs on the falling edge, which covers the macro input hold.
+  // Keep these registers in every wrapper, so that synthesis does not merge
+  // equal ones across macros and each macro keeps its own beside it.
+  (* keep *) always_ff @(negedge clk) begin
     read_enable_q       <= read_enable;
     read_address_q      <= read_address;
     write_enable_q      <= write_enable;
