@@ -156,16 +156,32 @@ macro-input hold cells included::
     height         1,373 / 1.2             =  1,144 µm
 
 The four macros stand in one column on the west side of the channel, center
-banks at the top and bin banks below. Every macro pin is on the macro's south
-edge on Metal2, so each macro faces south into a channel of about 50 µm that
-holds its input and output registers. The column is 784 µm wide and
-2 x 191.34 + 2 x 136.97 + 4 x 50 = 857 µm tall, which leaves 287 µm of the
-height for halos and the 589 µm east of the column for the datapath. Data
-enters at the south pins, rises to the center banks, crosses the datapath and
-comes back down through the bin banks to the south pins.
+banks at the top and bin banks below. Every macro pin is on the master's south
+edge on Metal2, and the macros block Metal2 to Metal4, so no signal can cross a
+macro upright. The banks therefore stand in two facing pairs. The upper bank
+of each pair faces south, the lower one is mirrored (MX) to face north, and
+both face one shared channel that holds their input and output registers and
+the logic that reads them. The backs of the two pairs meet at the middle of
+the column, two halos apart. A first column of four south-facing banks with
+channels of 49 µm failed global routing, because registers and the blend
+logic of one bank were placed beside the next bank down (run r06).
 
-All channel pins are on the south edge, facing the top's strip. The channel
-has 216 signal pins, which take 432 µm of the 1,373 µm edge at a 2 µm pitch.
+At the measured core of 1,540.3 x 1,285.2 µm the column is 784.48 µm wide,
+and the two shared channels take the height that the macros leave::
+
+    macros        2 x 191.34 + 2 x 136.97       =  656.6 µm  (174 rows)
+    middle        two 5 µm halos                 =   11.3 µm  (3 rows)
+    channels      (340 - 174 - 3) / 2 rows       =   81 rows, 306.2 µm each
+
+Data enters at the south pins east of the column, rises to the center banks'
+channel, crosses the datapath and comes back through the bin banks' channel to
+the south pins.
+
+All channel pins are on the south edge east of the column, facing the top's
+strip, in groups from west to east: the profile return, the clock and reset,
+the table load, the descriptor and the test pins. A pin under the column
+would send its net straight across the macros. The channel has 216 signal
+pins, which take 432 µm of the 740 µm east of the column at a 2 µm pitch.
 
 The 340,000 µm² estimate counts macro-input hold cells. The macro wrappers
 avoid them with falling-edge registers (see Timing budgets), so the first

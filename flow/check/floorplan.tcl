@@ -16,7 +16,8 @@ proc fail {message} {
 set utilization_target 0.53
 set utilization_tolerance 0.02
 set pin_edge south
-set pin_orientations {R0 MY}
+set macro_orientations {R0 MX}
+set channel_min 40.0
 set top_signal_layer Metal5
 set chain_count 4
 set chain_balance 0.01
@@ -47,14 +48,40 @@ if {abs($utilization - $utilization_target) > $utilization_tolerance} {
   fail [format "utilization %.3f is outside %.2f +- %.2f" $utilization $utilization_target $utilization_tolerance]
 }
 
-# Check halos and pin-side orientation of every macro
+# Check halos, orientation and the channel that each macro's pins face
+# The pins are on the master's south edge, so R0 faces them south and MX north.
 puts "check: macros"
+set core [$block getCoreArea]
 foreach inst $macros {
   if {[$inst getHalo] eq "NULL"} {
     fail "[$inst getName] has no halo"
   }
-  if {[$inst getOrient] ni $pin_orientations} {
-    fail "[$inst getName] is [$inst getOrient], so its pins do not face south"
+  set orient [$inst getOrient]
+  if {$orient ni $macro_orientations} {
+    fail "[$inst getName] is $orient, which turns its pins off a horizontal edge"
+    continue
+  }
+  set box [$inst getBBox]
+  if {$orient eq "R0"} {
+    set clearance [expr {[$box yMin] - [$core yMin]}]
+  } else {
+    set clearance [expr {[$core yMax] - [$box yMax]}]
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} {
+      continue
+    }
+    if {$orient eq "R0" && [$other_box yMax] <= [$box yMin]} {
+      set clearance [expr {min($clearance, [$box yMin] - [$other_box yMax])}]
+    } elseif {$orient eq "MX" && [$other_box yMin] >= [$box yMax]} {
+      set clearance [expr {min($clearance, [$other_box yMin] - [$box yMax])}]
+    }
+  }
+  set clearance [expr {double($clearance) / $dbu}]
+  puts [format "%s %s faces a channel of %.1f um" [$inst getName] $orient $clearance]
+  if {$clearance < $channel_min} {
+    fail [format "%s faces %.1f um of core, under %.0f" [$inst getName] $clearance $channel_min]
   }
 }
 

@@ -22,22 +22,53 @@ if {[llength $center_banks] != 2 || [llength $bin_banks] != 2} {
   utl::error FLW 900 "expected two center banks and two bin banks"
 }
 
-# Stack the column down the west edge
-# Each bank faces its pins south into a channel of 13 rows (49 um) that holds
-# its input and output registers. Bottoms sit on row boundaries, so rows are
-# cut cleanly at every macro edge.
-set channel_rows 13
-set top [$core yMax]
+# Stack the column down the west edge in two facing pairs
+# The center banks hold the top and the bin banks the bottom. In each pair the
+# upper bank faces south and the lower one is mirrored to face north, so both
+# face one shared channel that holds their registers and the logic that reads
+# them. A bank facing another bank's back would send its nets across that
+# bank, where Metal2 and Metal4 are blocked. The backs of the two pairs meet at
+# the middle, two halos apart, and the rest of the height goes to the channels.
+set halo_rows 3
+set core_rows [expr {([$core yMax] - [$core yMin]) / $row_height}]
+set macro_height 0
 foreach inst [concat $center_banks $bin_banks] {
-  set height [[$inst getMaster] getHeight]
-  set rows_below [expr {($top - $height - [$core yMin]) / $row_height}]
-  set y [expr {[$core yMin] + $rows_below * $row_height}]
-  $inst setOrient R0
-  $inst setLocation [$core xMin] $y
-  $inst setPlacementStatus FIRM
-  puts "placed [$inst getName] at [expr {double([$core xMin]) / $dbu}] [expr {double($y) / $dbu}] R0"
-  set top [expr {$y - $channel_rows * $row_height}]
+  set macro_height [expr {$macro_height + [[$inst getMaster] getHeight]}]
 }
+set free_rows [expr {$core_rows - int(ceil(double($macro_height) / $row_height)) - $halo_rows}]
+set channel_rows [expr {$free_rows / 2}]
+puts "shared channels of $channel_rows rows ([expr {$channel_rows * $row_height / double($dbu)}] um)"
+
+proc place_bank {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "placed %s %s from %.2f %.2f to %.2f %.2f" [$inst getName] $orient \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+
+# Place the center pair from the top down, on row boundaries
+set upper [lindex $center_banks 0]
+set lower [lindex $center_banks 1]
+set upper_height [[$upper getMaster] getHeight]
+set lower_height [[$lower getMaster] getHeight]
+set y [expr {[$core yMin] + ([$core yMax] - $upper_height - [$core yMin]) / $row_height * $row_height}]
+place_bank $upper [$core xMin] $y R0
+set y [expr {$y - $channel_rows * $row_height - $lower_height}]
+set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+place_bank $lower [$core xMin] $y MX
+
+# Place the bin pair from the bottom up
+set upper [lindex $bin_banks 0]
+set lower [lindex $bin_banks 1]
+set lower_height [[$lower getMaster] getHeight]
+set y [$core yMin]
+place_bank $lower [$core xMin] $y MX
+set y [expr {$y + int(ceil(double($lower_height) / $row_height)) * $row_height + $channel_rows * $row_height}]
+place_bank $upper [$core xMin] $y R0
 
 # Keep cells 5 um off every macro edge
 set halo [expr {5 * $dbu}]
