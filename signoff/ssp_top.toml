@@ -93,6 +93,11 @@ from = ["mbist_en"]
 reason = "outside pin, sampled by the top's own two-stage synchronizer and by every channel's"
 
 # Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from the core clock's tree to the register clock's, inserted by the flow's stitching"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
