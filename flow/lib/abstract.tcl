@@ -1,19 +1,28 @@
-# Placed abstract
+# Routed abstract and timing view
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+# Read the partition with its constraints as the top sees them
+# The view is written without port drivers, because the top's own cells and
+# clock tree drive every pin of the partition. With a driver on the clock
+# pin, every arc would carry that driver's delay.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(VIEW_DB)
+set ::partition_view 1
+source $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Build a trial clock tree in this session only
-# The placed partition has no tree yet, and its bare clock net of several
-# picofarads would put nanoseconds of false insertion into every arc. The
-# partition's own tree replaces this one at the clock stage.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets
+# Extract the routed wiring, or estimate it on a placed database
+if {$::env(VIEW_DB) eq "6_final.odb"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
 
+# Write the view of the one corner loaded in this session
+# write_timing_model counts the source latency into the model, so it is
+# zeroed first.
+set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

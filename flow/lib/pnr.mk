@@ -16,9 +16,18 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_LIB)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect.tcl
 
 # Clock tree
-# The kit's fanout limit of 8 binds the tree too.
+# The kit's fanout limit of 8 binds the tree too. Timing is repaired in the
+# hook, once the constraints are read again with the tree in place.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_LIB)/cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+
+# Reports
+# A clock that an input selects ahead of its reference pin stops the stock
+# metrics reports, and the project's own timing script replaces them.
+export SKIP_REPORT_METRICS = 1
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.1
