@@ -67,16 +67,24 @@ foreach inst $macros {
   } else {
     set clearance [expr {[$core yMax] - [$box yMax]}]
   }
+  set facing ""
   foreach other $macros {
     set other_box [$other getBBox]
     if {$other eq $inst || [$other_box xMax] <= [$box xMin] || [$other_box xMin] >= [$box xMax]} {
       continue
     }
-    if {$orient eq "R0" && [$other_box yMax] <= [$box yMin]} {
-      set clearance [expr {min($clearance, [$box yMin] - [$other_box yMax])}]
-    } elseif {$orient eq "MX" && [$other_box yMin] >= [$box yMax]} {
-      set clearance [expr {min($clearance, [$other_box yMin] - [$box yMax])}]
+    if {$orient eq "R0" && [$other_box yMax] <= [$box yMin] && [$box yMin] - [$other_box yMax] < $clearance} {
+      set clearance [expr {[$box yMin] - [$other_box yMax]}]
+      set facing $other
+    } elseif {$orient eq "MX" && [$other_box yMin] >= [$box yMax] && [$other_box yMin] - [$box yMax] < $clearance} {
+      set clearance [expr {[$other_box yMin] - [$box yMax]}]
+      set facing $other
     }
+  }
+
+  # A macro across the channel must face back, or the nets cross it
+  if {$facing ne "" && [$facing getOrient] eq $orient} {
+    fail "[$inst getName] faces the back of [$facing getName]"
   }
   set clearance [expr {double($clearance) / $dbu}]
   puts [format "%s %s faces a channel of %.1f um" [$inst getName] $orient $clearance]
