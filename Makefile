@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 4
+ROUTE_CORES ?= 8
 BUILD := $(CURDIR)/build
 
 export FLOW_HOME PDK_ROOT
@@ -18,6 +19,11 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
 
+# From the clock tree on, each step runs at a fixed thread count, so that a
+# rebuild repeats it exactly
+orfs_route = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) NUM_CORES=$(ROUTE_CORES)
+
 .PHONY: FORCE
 
 # Stage inputs
@@ -29,6 +35,10 @@ ssp_channel_synth = $(rtl_common) $(wildcard rtl/channel/*.sv) flow/lib/synth.mk
   $(addprefix constraints/ssp_channel.,flow.sdc func.sdc common.sdc)
 ssp_channel_floorplan = $(floorplan_common) $(addprefix flow/ssp_channel/,floorplan.mk floorplan.tcl pdn.tcl)
 ssp_channel_place = $(place_common) $(wildcard $(addprefix flow/ssp_channel/,pins.tcl place.tcl))
+ssp_channel_cts = flow/lib/cts.tcl
+ssp_channel_grt =
+ssp_channel_route =
+ssp_channel_final =
 ssp_channel_abstract = flow/ssp_channel/config.mk flow/lib/abstract.tcl
 
 channel_views = $(addprefix build/ssp_channel/results/ihp-sg13g2/ssp_channel/base/,ssp_channel.lef ssp_channel_slow.lib ssp_channel_typ.lib ssp_channel_fast.lib)
@@ -36,6 +46,10 @@ ssp_top_synth = $(rtl_common) $(wildcard rtl/top/*.sv) flow/lib/synth.mk flow/ss
   $(addprefix constraints/ssp_top.,flow.sdc func.sdc common.sdc) $(channel_views)
 ssp_top_floorplan = $(floorplan_common) $(addprefix flow/ssp_top/,floorplan.mk outline.tcl floorplan.tcl pdn.tcl taps.tcl)
 ssp_top_place = $(place_common) $(wildcard $(addprefix flow/ssp_top/,pins.tcl place.tcl))
+ssp_top_cts = flow/lib/cts.tcl flow/ssp_top/clock.tcl
+ssp_top_grt = flow/ssp_top/antenna.tcl
+ssp_top_route =
+ssp_top_final =
 
 # Run a stage once its inputs change in content. The hash file is rewritten
 # only when the hash differs, so a restored build folder with fresh checkout
@@ -44,8 +58,8 @@ ssp_top_place = $(place_common) $(wildcard $(addprefix flow/ssp_top/,pins.tcl pl
 define stage
 $(BUILD)/$(1)/stamps/$(2).sha: FORCE | $(3)
 	@mkdir -p $$(@D)
-	@sha256sum $$(sort $$($(1)_$(2))) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; sha256sum $$(sort $$($(1)_$(2))) > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).sha $(3)
 	@echo "== $(1) $(2)"
@@ -64,18 +78,36 @@ synth_steps = do-yosys-canonicalize do-yosys do-1_synth
 $(eval $(call stage,ssp_channel,synth,,$(call orfs,ssp_channel) $(synth_steps)))
 $(eval $(call stage,ssp_channel,floorplan,$(channel_stamps)/synth.done,$(call orfs,ssp_channel) do-floorplan))
 $(eval $(call stage,ssp_channel,place,$(channel_stamps)/floorplan.done,$(call orfs,ssp_channel) do-place))
+$(eval $(call stage,ssp_channel,cts,$(channel_stamps)/place.done,$(call orfs_route,ssp_channel) do-cts))
+$(eval $(call stage,ssp_channel,grt,$(channel_stamps)/cts.done,$(call orfs_route,ssp_channel) do-grt))
+$(eval $(call stage,ssp_channel,route,$(channel_stamps)/grt.done,\
+  $(call orfs_route,ssp_channel) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call stage,ssp_channel,final,$(channel_stamps)/route.done,$(call orfs_route,ssp_channel) do-finish do-gds))
 
 # Write each corner's view in a session of its own, so that the fast view
-# does not get the slow clock-to-output
-channel_view = $(call orfs,ssp_channel) CORNERS=$(1) RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl \
-  RUN_LOG_NAME_STEM=abstract_$(1) run
+# does not get the slow clock-to-output. The views come from the routed
+# channel. CI takes them from the placed one, which gives the top's synthesis
+# the same ports in a fraction of the time, and a trial of the top can start
+# from the channel's clock tree.
+CHANNEL_VIEW_STAGE ?= final
+channel_view_db_place = 3_place.odb
+channel_view_db_cts = 4_cts.odb
+channel_view_db_final = 6_final.odb
+channel_view_db = $(channel_view_db_$(CHANNEL_VIEW_STAGE))
+channel_view = $(call orfs,ssp_channel) CORNERS=$(1) VIEW_DB=$(channel_view_db) \
+  RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) run
 
-$(eval $(call stage,ssp_channel,abstract,$(channel_stamps)/place.done,\
+$(eval $(call stage,ssp_channel,abstract,$(channel_stamps)/$(CHANNEL_VIEW_STAGE).done,\
   $(call channel_view,slow) && $(call channel_view,typ) && $(call channel_view,fast)))
 
 $(eval $(call stage,ssp_top,synth,$(channel_stamps)/abstract.done,$(call orfs,ssp_top) $(synth_steps)))
 $(eval $(call stage,ssp_top,floorplan,$(top_stamps)/synth.done,$(call orfs,ssp_top) do-floorplan))
 $(eval $(call stage,ssp_top,place,$(top_stamps)/floorplan.done,$(call orfs,ssp_top) do-place))
+$(eval $(call stage,ssp_top,cts,$(top_stamps)/place.done,$(call orfs_route,ssp_top) do-cts))
+$(eval $(call stage,ssp_top,grt,$(top_stamps)/cts.done,$(call orfs_route,ssp_top) do-grt))
+$(eval $(call stage,ssp_top,route,$(top_stamps)/grt.done,\
+  $(call orfs_route,ssp_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call stage,ssp_top,final,$(top_stamps)/route.done,$(call orfs_route,ssp_top) do-finish do-gds))
 
 .PHONY: synth place
 synth: ssp_channel-synth ssp_top-synth
@@ -166,14 +198,46 @@ ci:
 	@echo "ci: all checks passed"
 
 ci-function:
-	signoff run signoff/ssp_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/ssp_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/function
 
 ci-xcheck:
 	tests/xcheck/run.sh
 
-ci-layout: check-cases ssp_top-synth
+ci-layout: check-cases
+	$(MAKE) --no-print-directory CHANNEL_VIEW_STAGE=place ssp_top-synth
 	signoff run signoff/ssp_channel.toml --early $(call results,ssp_channel)/3_place.odb \
 	  --out $(early)/ssp_channel
 	signoff run signoff/ssp_top.toml --early $(call results,ssp_top)/1_2_yosys.v \
 	  --out $(early)/ssp_top
+
+# Sign-off
+# Each level is built to GDS and judged in a folder of its own, the channel
+# first, since the top reads the channel's run. The project's own scripts
+# follow on the same results. A level that the command leaves open still lets
+# the scripts run, and the target fails at the end.
+SIGNOFF_RUN_JOBS ?= 8
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_JOBS) --out $(BUILD)/signoff/$(1) \
+  2>&1 | tee $(BUILD)/signoff/$(1).log
+
+.PHONY: signoff signoff-ssp_channel signoff-ssp_top signoff-scripts
+signoff-ssp_channel: ssp_channel-final
+	@mkdir -p $(BUILD)/signoff
+	$(call signoff_level,ssp_channel)
+
+signoff-ssp_top: ssp_top-final
+	@mkdir -p $(BUILD)/signoff
+	$(call signoff_level,ssp_top)
+
+signoff-scripts:
+	$(MAKE) --no-print-directory -k scan flat-timing clock-tree utilization ir-maps
+
+signoff:
+	-$(MAKE) --no-print-directory signoff-ssp_channel
+	-$(MAKE) --no-print-directory signoff-ssp_top
+	$(MAKE) --no-print-directory signoff-scripts
+	@for level in ssp_channel ssp_top; do \
+	  tail -1 $(BUILD)/signoff/$$level.log | grep -q "^SIGNOFF PASS" || { echo "$$level is not signed off"; exit 1; }; \
+	done
+
+include flow/check/levels.mk

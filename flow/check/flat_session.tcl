@@ -1,0 +1,155 @@
+# Flat session across both levels
+
+# The constraints source their common part by a path from the project root
+cd [file normalize [file join [file dirname [info script]] .. ..]]
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+set session "$check $mode $corner"
+file mkdir [file dirname $out]
+file delete $out.result
+
+proc stop {message} {
+  puts "FAIL $::session: $message"
+  exit 1
+}
+
+# Inputs of the session
+set top_netlist $::env(FLAT_TOP)/layout/final.v
+set top_spef $::env(FLAT_TOP)/parasitics/$corner.spef
+set channel_netlist $::env(FLAT_CHANNEL)/layout/final.v
+set channel_spef $::env(FLAT_CHANNEL)/parasitics/$corner.spef
+set channels {u_channel0 u_channel1 u_channel2 u_channel3}
+set sdc constraints/ssp_top.$mode.sdc
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $corner_views $corner]} {
+  stop "no views for corner $corner"
+}
+lassign [dict get $corner_views $corner] cell_view memory_view
+set libraries [list $kit/sg13g2_stdcell/lib/$cell_view.lib]
+foreach memory $memories {
+  lappend libraries $kit/sg13g2_sram/lib/${memory}_$memory_view.lib
+}
+
+foreach file [list {*}$libraries $channel_netlist $top_netlist $channel_spef $top_spef $sdc] {
+  if {![file readable $file]} {
+    stop "cannot read $file"
+  }
+}
+
+# Read the views of the corner
+puts "$session: reading [llength $libraries] libraries"
+foreach library $libraries {
+  read_liberty $library
+}
+
+# Link the top with the channel netlist in every copy
+puts "$session: linking $top_netlist with $channel_netlist"
+read_verilog $channel_netlist
+read_verilog $top_netlist
+if {![link_design -no_black_boxes ssp_top]} {
+  stop "ssp_top does not link"
+}
+foreach channel $channels {
+  set instance [get_cells -quiet $channel]
+  if {[llength $instance] != 1 || [get_property $instance ref_name] ne "ssp_channel"} {
+    stop "$channel is not an ssp_channel"
+  }
+}
+
+# Read parasitics, stopping at any name the netlist lacks
+proc read_parasitics {file args} {
+  sta::redirect_string_begin
+  set failed [catch {read_spef {*}$args $file} message]
+  set log [sta::redirect_string_end]
+  if {$failed} {
+    stop "$file: $message"
+  }
+  set warnings [lsearch -all -inline [split $log "\n"] {Warning*}]
+  if {[llength $warnings] > 0} {
+    stop "[llength $warnings] warnings reading $file, the first: [lindex $warnings 0]"
+  }
+}
+
+puts "$session: reading $top_spef"
+read_parasitics $top_spef
+foreach channel $channels {
+  puts "$session: reading $channel_spef into $channel"
+  read_parasitics $channel_spef -path $channel
+}
+
+# Check that every net with a load is annotated
+# The report lists unannotated drivers, then partly annotated ones. A driver
+# without a load, such as an unused macro output, needs no parasitics.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set section ""
+set sections {}
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+    lappend sections $section
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  if {$section eq "partially unannotated"} {
+    stop "net of $name is partly annotated"
+  }
+  set pin [sta::find_pin $name]
+  if {$section ne "unannotated" || $pin eq "NULL"} {
+    stop "unparsed annotation report line: $line"
+  }
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_load] && [$other is_leaf]} {
+      stop "net of $name has loads and no parasitics"
+    }
+  }
+  $connected finish
+  incr unloaded
+}
+if {$sections ne {unannotated {partially unannotated}}} {
+  stop "unparsed annotation report"
+}
+puts "$session: parasitics on every loaded net, $unloaded unloaded drivers left out"
+
+# Constraints of the mode with the tree built
+# With the flag set, the port budgets count from the registers' mean arrival,
+# which now includes the registers inside the channels.
+puts "$session: reading $sdc"
+set ::clock_tree_built 1
+sta::redirect_string_begin
+set failed [catch {read_sdc $sdc} message]
+set sdc_log [sta::redirect_string_end]
+if {$failed} {
+  stop "$sdc: $message"
+}
+set warnings [lsearch -all -inline [split $sdc_log "\n"] {Warning*}]
+if {[llength $warnings] > 0} {
+  stop "[llength $warnings] warnings reading $sdc, the first: [lindex $warnings 0]"
+}
+set_propagated_clock [all_clocks]
+
+if {[info exists ::env(CHECK_CASE)]} {
+  puts "$session: applying bad input $::env(CHECK_CASE)"
+  source $::env(CHECK_CASE)
+}
+
+# Write the figures for the summary
+proc write_result {verdict figures} {
+  set file [open $::out.result w]
+  puts $file [list session "$::mode $::corner" verdict $verdict figures $figures]
+  close $file
+}
