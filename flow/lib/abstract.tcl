@@ -12,8 +12,12 @@ source $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extract the routed wiring, or estimate it on a placed database
+# The timer sees extracted wiring only once it is read back as SPEF.
+set corner $::env(CORNERS)
 if {$::env(VIEW_DB) eq "6_final.odb"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/abstract_$corner.spef
+  read_spef $::env(RESULTS_DIR)/abstract_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -23,7 +27,6 @@ set_propagated_clock [all_clocks]
 # write_timing_model counts the source latency into the model, so it is
 # zeroed first.
 set_clock_latency -source 0 [all_clocks]
-set corner $::env(CORNERS)
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 puts "wrote the $corner view"
