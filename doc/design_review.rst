@@ -6,7 +6,9 @@ through it and recomputing its budgets against the statement of work and the
 kit's SRAM and cell data. Every finding came with a failing case. R1 to R9 come
 from the first review and R10 to R13 from a second review of the revised plan.
 All thirteen are fixed in the plan or the interface specification, and each
-row names the testbench run or sign-off check that covers it. A testbench run
+row names the testbench run or sign-off check that covers it. R14 to R18 come
+from a third review, of the channel floorplan and clock tree as revised after
+the first routing run (r06). Their status is given in the fix column. A testbench run
 is selected with ``+test=NAME``.
 
 .. list-table::
@@ -151,3 +153,48 @@ is selected with ``+test=NAME``.
      - ``mbist`` raises ``mbist_en`` in mid-traffic and expects no effect,
        then runs BIST after a core reset and checks that every ready stays low
        until ``mbist_done`` rises and the bins are cleared.
+   * - R14
+     - A center bank's input registers are clocked on the falling edge, and
+       about 150 of them along the 777 µm pin edge hang below one inverter
+       and two buffer levels, which takes 0.52 ns (slow) of the channel's
+       0.6 ns skew before the tree builder balances anything.
+     - serious
+     - Open. The tree builder balances the inverted sinks with the rest, and
+       the flat clock script measures the channel's skew over rising and
+       falling registers alike. An inverting leaf driver balanced level with
+       the macro clock pin is the fix if that skew misses.
+     - Flat clock skew and insertion script, slow and fast.
+   * - R15
+     - An upper bound of 5.1 ns on insertion does not make the block's
+       profile registers clock with the convolution engine's. At 4.3 ns the
+       profile data leaves 0.8 ns before the engine's edge, and no output
+       hold requirement checks the engine's side.
+     - serious
+     - Open. The integration notes must give the achieved insertion at both
+       corners, and the profile port needs a minimum output delay once the
+       engine's hold requirement is known.
+     - Flat clock skew and insertion script; sign-off port budgets.
+   * - R16
+     - Each SRAM's periphery supply ``VDD!`` is a Metal4 pin only in a band
+       of 38.8 µm (512x64) or 47.0 µm (256x32) along the pin edge, which the
+       mirrored banks move to the north edge. A Metal5 pitch above the band's
+       height can miss it and leave ``VDD!`` open.
+     - serious
+     - The macro grids put Metal5 straps across each macro by query, at a
+       pitch below the band's height.
+     - Sign-off grid check of the channel, which traces every supply pin.
+   * - R17
+     - The top's register tree is padded to the channels' insertion, which
+       holds about 0.35 ns of wire delay. Wire delay scales less from slow to
+       fast than cell delay, so a balance made at slow drifts by about
+       0.17 ns at fast.
+     - minor
+     - The balance is measured at both corners by the flat clock script.
+     - Flat clock skew and insertion script, fast corner.
+   * - R18
+     - Row snapping and halos were not counted, so each shared channel would
+       be 78 rows (296 µm), not 81.
+     - minor
+     - No change. The placed channel measures 307.6 µm between the center
+       banks and 309.1 µm between the bin banks, outline to outline.
+     - Floorplan check of the placed channel.
