@@ -241,3 +241,4 @@ signoff:
 	done
 
 include flow/check/levels.mk
+include tests/scan/scan.mk

@@ -262,6 +262,18 @@ channel branches and the top's own registers. ``reg_clk`` is balanced against
 ``core_clk`` at the registers where the two domains meet. The project's own
 scripts measure skew and insertion flat across both levels.
 
+The top's tree is built in three steps. The tree builder buffers the trunk
+and branches every 600 µm with clock nets routed on Metal4 and Metal5 only,
+whose resistance is about a quarter of the lower layers' (0.66 against
+2.49 Ω/µm as the platform estimates clock wires). It balances each branch to
+the channels' latest register from the views' longest clock tree path. A
+hook then takes the same number of delay buffers off every balancing chain
+that feeds no channel, until the median arrival of the top's registers meets
+the channels' mean (the midpoint of the views' shortest and longest path,
+added to each channel pin's arrival). Last, buffers beside the ``reg_clk``
+multiplexer delay that tree until the mean arrival of its registers meets the
+mean of ``core_clk``'s.
+
 Power and IR drop
 -----------------
 
