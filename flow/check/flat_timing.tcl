@@ -17,6 +17,28 @@ foreach slack [list $setup_slack $hold_slack] {
   }
 }
 
+# Measure hold at every memory input after the tree
+set macro_hold 1e30
+set macro_pin ""
+set macro_pins 0
+foreach cell [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || abs($slack) > 1e6} {
+      continue
+    }
+    incr macro_pins
+    if {$slack < $macro_hold} {
+      set macro_hold $slack
+      set macro_pin [get_full_name $pin]
+    }
+  }
+}
+if {$macro_pins == 0} {
+  stop "no memory input pin is timed"
+}
+puts [format "%s: macro input hold slack %.3f ns at %s, over %d pins" $session $macro_hold $macro_pin $macro_pins]
+
 # Write the worst paths of every group
 set report $out.rpt
 puts "$session: writing $report"
@@ -30,7 +52,8 @@ set figures [list \
   "setup slack" [list [format %.3f $setup_slack] min] \
   "setup TNS" [list [format %.3f $setup_tns] min] \
   "hold slack" [list [format %.3f $hold_slack] min] \
-  "hold TNS" [list [format %.3f $hold_tns] min]]
+  "hold TNS" [list [format %.3f $hold_tns] min] \
+  "macro input hold slack" [list [format %.3f $macro_hold] min]]
 set summary [format "setup slack %.3f ns (TNS %.3f ns), hold slack %.3f ns (TNS %.3f ns)" \
   $setup_slack $setup_tns $hold_slack $hold_tns]
 if {$setup_slack < 0 || $hold_slack < 0} {
