@@ -36,7 +36,8 @@ module phase_gen
   logic [STAGES-1:0] last_stage;
   logic signed [ROTATION_STAGES-1:0][16:0] x_stage;
   logic signed [ROTATION_STAGES-1:0][16:0] y_stage;
-  logic signed [ROTATION_STAGES-1:0][16:0] z_stage;
+  logic [ROTATION_STAGES-2:0][16:1] z_stage;
+  logic z_sign_last;
   logic [ROTATION_STAGES-1:0][1:0] quadrant_stage;
   logic signed [16:0] x_last;
   logic signed [16:0] y_last;
@@ -54,6 +55,19 @@ module phase_gen
     17'd1, 17'd3, 17'd5, 17'd10, 17'd20, 17'd41, 17'd81, 17'd163,
     17'd326, 17'd652, 17'd1303, 17'd2604, 17'd5188, 17'd10221, 17'd19344, 17'd32768
   };
+
+  // Parity of the arc tangents of steps 0 to 2 * stage + 2
+  // The phase enters with its two lowest bits at zero, and each step adds or
+  // subtracts an arc tangent, so the lowest bit of z after a stage is this
+  // constant. The stages register only the bits above it.
+  function automatic logic phase_parity(int stage);
+    logic parity;
+    parity = 1'b0;
+    for (int k = 0; k <= 2 * stage + 2; k++) begin
+      parity ^= ARC_TANGENTS[17 * k];
+    end
+    return parity;
+  endfunction
 
   // One rotation toward z = 0
   function automatic logic [50:0] cordic_step(
@@ -106,7 +120,7 @@ module phase_gen
     end
     x_stage[0] <= x;
     y_stage[0] <= y;
-    z_stage[0] <= z;
+    z_stage[0] <= z[16:1];
     quadrant_stage[0] <= phase[15:14];
   end
 
@@ -120,22 +134,40 @@ module phase_gen
     logic signed [16:0] x_mid;
     logic signed [16:0] y_mid;
     logic signed [16:0] z_mid;
+    logic signed [16:0] x_next;
+    logic signed [16:0] y_next;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [16:0] z_next;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign x_in = x_stage[stage-1];
     assign y_in = y_stage[stage-1];
-    assign z_in = z_stage[stage-1];
+    assign z_in = {z_stage[stage-1], phase_parity(stage - 1)};
     assign {x_mid, y_mid, z_mid} = cordic_step(x_in, y_in, z_in, FIRST);
+    assign {x_next, y_next, z_next} = cordic_step(x_mid, y_mid, z_mid, FIRST + 1);
 
     always_ff @(posedge gated_clk) begin
-      {x_stage[stage], y_stage[stage], z_stage[stage]} <= cordic_step(x_mid, y_mid, z_mid, FIRST + 1);
+      x_stage[stage] <= x_next;
+      y_stage[stage] <= y_next;
       quadrant_stage[stage] <= quadrant_stage[stage-1];
+    end
+
+    // Keep only the sign of the last stage's z, the one bit that the last step reads
+    if (stage < ROTATION_STAGES - 1) begin : g_phase
+      always_ff @(posedge gated_clk) begin
+        z_stage[stage] <= z_next[16:1];
+      end
+    end else begin : g_sign
+      always_ff @(posedge gated_clk) begin
+        z_sign_last <= z_next[16];
+      end
     end
   end
 
   // Last iteration, saturation and quadrant
   assign x_last = x_stage[ROTATION_STAGES-1];
   assign y_last = y_stage[ROTATION_STAGES-1];
-  assign z_last = z_stage[ROTATION_STAGES-1];
+  assign z_last = {z_sign_last, 16'd0};
   assign {x_final, y_final, z_unused} = cordic_step(x_last, y_last, z_last, 15);
   assign cosine_first = saturate16(40'(x_final));
   assign sine_first = saturate16(40'(y_final));
