@@ -177,13 +177,17 @@ check-cases: ci-flow
 # Layout pictures
 # The strip is four times as wide as tall, so it gets twice the width.
 .PHONY: pictures
-pictures: runs/ssp_channel_place.png runs/ssp_top_place.png
+pictures: runs/ssp_channel_place.png runs/ssp_top_place.png runs/ssp_channel_final.png runs/ssp_top_final.png
 
 picture_width_ssp_channel = 640
 picture_width_ssp_top = 1280
 
 runs/%_place.png: $(BUILD)/%/stamps/place.done flow/lib/picture.tcl
-	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/lib/picture.tcl PICTURE=$(CURDIR)/$@ \
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/lib/picture.tcl PICTURE=$(CURDIR)/$@ PICTURE_DB=3_place.odb \
+	  PICTURE_WIDTH=$(picture_width_$*) RUN_LOG_NAME_STEM=picture run
+
+runs/%_final.png: $(BUILD)/%/stamps/final.done flow/lib/picture.tcl
+	$(call orfs,$*) RUN_SCRIPT=$(CURDIR)/flow/lib/picture.tcl PICTURE=$(CURDIR)/$@ PICTURE_DB=6_final.odb \
 	  PICTURE_WIDTH=$(picture_width_$*) RUN_LOG_NAME_STEM=picture run
 
 # Continuous integration

@@ -185,8 +185,8 @@ pins, which take 432 µm of the 740 µm east of the column at a 2 µm pitch.
 
 The 340,000 µm² estimate counts macro-input hold cells. The macro wrappers
 avoid them with falling-edge registers (see Timing budgets), so the first
-synthesis should come in below the estimate. The outline is fixed at RTL
-freeze from the measured size of the synthesized channel.
+synthesis should come in below the estimate. The outline was fixed at RTL
+freeze from the measured size of the synthesized channel (see RTL freeze).
 
 Top
 ~~~
@@ -460,6 +460,29 @@ r03): (517,000 + 492,738) / 0.53 = 1,905,000 µm², so a core of about 1,512 x
 1,260 µm. The flow places the channel on a core of 1,540 x 1,285 µm (die
 1,559.52 x 1,300.32 µm), at 52.7% utilization after placement. The top's die
 is 6,657.6 x 1,655.64 µm, a ratio of 4.02.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 268aa5b on. The first full pass through
+routing and sign-off (runs r06 and r07) called for two RTL changes: each SRAM
+wrapper keeps its own falling-edge input registers (commit 6b0e019), and the
+phase generator registers only the bits that its CORDIC reads (commit
+268aa5b). After the freeze, an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
+
+The outlines are fixed at the freeze from the measured channel:
+
+=======  ============================  ============================  =========================
+level    die                           core                          measured at
+=======  ============================  ============================  =========================
+channel  1,559.52 x 1,300.32 µm        1,540.32 x 1,285.20 µm        53.0% of the core, 1.2:1
+top      6,657.60 x 1,655.64 µm        6,638.40 x 1,640.52 µm        4.02:1
+=======  ============================  ============================  =========================
+
+The channel's utilization counts the placed cells and the macros of the
+placed channel (run r06), and the top's outline follows from the channel's
+by the strip's dimensions under Floorplan.
 
 Integration notes
 -----------------

@@ -1,10 +1,13 @@
 Runs
 ====
 
-Every run that decided something, newest last. Slack is at the slow corner
-with the flow's constraints, 5% derate and setup uncertainty, ideal clocks and
-placement parasitics; hold is at the fast corner. Area is standard cells
-without macros. Overflow and DRC count wait for global and detailed routing.
+Every run that decided something, newest last. Up to r05, slack is at the
+slow corner with the flow's constraints, 5% derate and setup uncertainty,
+ideal clocks and placement parasitics, and hold is at the fast corner. From
+r06 on, a row that reaches sign-off gives the sign-off run's worst setup slack
+over every mode at the slow corner and its hold verdict, on extracted
+parasitics, and a row stopped at global routing gives the overflow. DRC is the
+router's count. Area is standard cells without macros.
 
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 run    what                        stage        WNS (ns)  TNS (ns)  hold      overflow  DRC    area (µm²)
@@ -15,6 +18,8 @@ r03    channel, RTL dc773ab        placement    -0.35     -0.35     +0.16       
 r04    top, RTL 2ee0850            placement    -8.67     -28.40    -0.30                      386,000
 r05    channel, chains restitched  placement    -0.49     -1.34     +0.17                      552,000
 r05    top, chains restitched      placement    -0.72     -1.96     -0.49                      388,000
+r06    channel, column of four     global rt.                                 3,817
+r06    channel, facing pairs       sign-off     -0.33     -0.51     met       0         0      619,000
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 - `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.
@@ -23,3 +28,5 @@ r05    top, chains restitched      placement    -0.72     -1.96     -0.49       
 - `r04 <r04_top_place.rst>`_, the top after the descriptor bus fix.
 - `r05 <r05_stitched_place.rst>`_, both levels with the chains stitched by
   location, functional paths within 0.1 ns, scan inputs open.
+- `r06 <r06_channel_route.rst>`_, the channel's banks in facing pairs, the
+  routed channel and its first sign-off run.
