@@ -139,5 +139,8 @@ while {$core - $register > 0.06 && $count < 40} {
   estimate_parasitics -placement
   set register [mean_clock_arrival reg_clk slow]
 }
+if {$core - $register > 0.06} {
+  error [format "the register clock is still %.3f ns early after %d delay buffers" [expr {$core - $register}] $count]
+}
 puts [format "register clock %.3f ns after %d delay buffers" $register $count]
 detailed_placement

@@ -30,3 +30,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/rc.tcl
 export CTS_BUF_DISTANCE = 600
 export CLOCK_BALANCE_TCL = $(BLOCK_DIR)/clock.tcl
+
+# Repair
+# Timing repair cloned the register clock's multiplexer in placement, and the
+# delay buffers behind the original then reached only one of its registers.
+export SKIP_GATE_CLONING = 1
