@@ -214,9 +214,20 @@ The spine carries the north pins of the descriptor, table-load and register
 interfaces, the AXI slave, and the weight table turned upright (118.78 x
 784.48 µm). Those interfaces have 303 pins, which must fit the 360 µm of the
 spine. At one pin on every second vertical track (0.96 µm) they take 291 µm.
-The ping-pong buffers lie along the south edge at the centre, with the 67
-profile pins between them and ``profile_sum`` just above. The 50 clock, reset
-and test pins are on the west edge.
+The 50 clock, reset and test pins are on the west edge.
+
+The spine is a canyon between two channels, and its nets can leave it only
+to the south. The top 200 µm of the spine hold the host pins' registers. The
+weight table stands below them against ``u_channel2``, its pins facing west
+into a 60 µm column for its registers, and soft placement blockages keep the
+rest of the spine free of logic. The ping-pong buffers lie along the south
+edge 1,200 µm apart about the centre, with the 67 profile pins between them,
+so the strip under the spine is free of macros where the spine's nets, the
+descriptor and weight distribution and ``profile_sum`` meet. With the weight
+table in the middle of the spine and logic in it, global routing overflowed
+9,108 times in the spine and over the channels beside it, and with the
+ping-pong buffers 120 µm apart it overflowed 8,132 times under the spine
+(run r07).
 
 The top is bound by wires, not by area. Its strip and spine hold about
 2.4 mm² for 14,000 cells and 279,542 µm² of macros, while every stream that

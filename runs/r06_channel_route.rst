@@ -90,10 +90,12 @@ own lines for the misses::
     FAIL  mutants      1 of 2 items passed
       fail all: 76.667 % (at least 85), 23 of 30 caught
 
-Equivalence with the synthesized netlist, the gate-level bench (memory BIST
-included), crossings, placement, the macros, the grid, routing, antennas,
-LVS, parasitics, the corners, constraints and exceptions passed. The
-kit's DRC decks had not finished when this record was written.
+Equivalence with the synthesized netlist, the gate-level bench (its memory
+BIST run included), crossings, placement, the macros, the grid, routing,
+antennas, the kit's DRC (2 hours 22 minutes, with the SRAMs as black boxes
+and density left out by the command), LVS, parasitics, the corners,
+constraints and exceptions passed. The run took 2 hours 25 minutes at six
+jobs, and gave 57.9 mW for the power-virus workload.
 
 The IR map of the power-virus run (``flow/check/ir_map.py`` on the run's
 voltage files, full scale 8.4 mV, VDD above and VSS below) shows the whole

@@ -5,8 +5,8 @@ Every run that decided something, newest last. Up to r05, slack is at the
 slow corner with the flow's constraints, 5% derate and setup uncertainty,
 ideal clocks and placement parasitics, and hold is at the fast corner. From
 r06 on, a row that reaches sign-off gives the sign-off run's worst setup slack
-over every mode at the slow corner and its hold verdict, on extracted
-parasitics, and a row stopped at global routing gives the overflow. DRC is the
+over every mode at the slow corner and its worst hold slack at the fast
+corner, on extracted parasitics, and a row stopped at global routing gives the overflow. DRC is the
 router's count. Area is standard cells without macros.
 
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
@@ -19,7 +19,7 @@ r04    top, RTL 2ee0850            placement    -8.67     -28.40    -0.30       
 r05    channel, chains restitched  placement    -0.49     -1.34     +0.17                      552,000
 r05    top, chains restitched      placement    -0.72     -1.96     -0.49                      388,000
 r06    channel, column of four     global rt.                                 3,817
-r06    channel, facing pairs       sign-off     -0.33     -0.51     met       0         0      619,000
+r06    channel, facing pairs       sign-off     -0.33     -0.51     +0.08     0         0      619,000
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 - `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.

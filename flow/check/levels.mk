@@ -44,7 +44,8 @@ utilization_run = CHANNEL_RESULTS=$(call results,ssp_channel) TOP_RESULTS=$(call
 
 .PHONY: utilization
 utilization:
-	$(utilization_run)
+	@mkdir -p $(flat)
+	$(utilization_run) 2>&1 | tee $(flat)/utilization.log
 
 # Bad inputs, each of which must fail its check
 # Flat cases run in the functional mode at the slow corner.
@@ -71,12 +72,32 @@ $(flat)/cases/ir_map_%.log: tests/cases/ir_map_%.csv FORCE
 	@python3 flow/check/ir_map.py --rail VDD=$<:1.2 --die 100 100 --scale-mv 8.4 --out $(basename $@).png > $@ 2>&1; \
 	  echo "exit $$?" >> $@
 
+# A bad input is caught when it fails with a verdict that the same check on
+# the good input does not give, so a check that already fails on the design
+# must still fail differently. The good runs come first.
 .PHONY: levels-cases
-levels-cases: $(foreach case,$(level_cases),$(flat)/cases/$(case).log)
+levels-cases: flat-timing-base clock-tree-base utilization-base
+	@$(MAKE) --no-print-directory levels-cases-run
+
+.PHONY: flat-timing-base clock-tree-base utilization-base levels-cases-run
+flat-timing-base: $(flat)/timing/func-slow.result
+clock-tree-base: $(flat)/clock/slow.result
+utilization-base:
+	-@$(MAKE) --no-print-directory utilization > /dev/null
+
+levels-cases-run: $(foreach case,$(level_cases),$(flat)/cases/$(case).log)
 	@failed=0; \
 	for log in $^; do \
 	  name=$$(basename $$log .log); first=$$(grep -m1 '^FAIL' $$log); \
-	  if grep -q '^exit [1-9]' $$log && [ -n "$$first" ]; then \
+	  case $$name in \
+	    flat_timing_*) base=$(flat)/timing/func-slow.log ;; \
+	    flat_clock_*) base=$(flat)/clock/slow.log ;; \
+	    utilization_*) base=$(flat)/utilization.log ;; \
+	    *) base=/dev/null ;; \
+	  esac; \
+	  if [ ! -r $$base ]; then \
+	    echo "NOT CAUGHT $$name: the good run left no log ($$base)"; failed=1; \
+	  elif grep -q '^exit [1-9]' $$log && [ -n "$$first" ] && ! grep -qxF "$$first" $$base; then \
 	    echo "caught $$name: $$first"; \
 	  else \
 	    echo "NOT CAUGHT $$name, see $$log"; failed=1; \
