@@ -17,9 +17,18 @@ proc stop {message} {
 
 # Inputs of the session
 set top_netlist $::env(FLAT_TOP)/layout/final.v
-set top_spef $::env(FLAT_TOP)/parasitics/$corner.spef
 set channel_netlist $::env(FLAT_CHANNEL)/layout/final.v
-set channel_spef $::env(FLAT_CHANNEL)/parasitics/$corner.spef
+
+# Find each level's parasitics of the corner, named after its Liberty corner
+proc corner_spef {folder corner} {
+  set found [glob -nocomplain $folder/parasitics/${corner}_*.spef]
+  if {[llength $found] != 1} {
+    stop "expected one ${corner}_*.spef in $folder/parasitics, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+set top_spef [corner_spef $::env(FLAT_TOP) $corner]
+set channel_spef [corner_spef $::env(FLAT_CHANNEL) $corner]
 set channels {u_channel0 u_channel1 u_channel2 u_channel3}
 set sdc constraints/ssp_top.$mode.sdc
 
