@@ -20,6 +20,9 @@ r05    channel, chains restitched  placement    -0.49     -1.34     +0.17       
 r05    top, chains restitched      placement    -0.72     -1.96     -0.49                      388,000
 r06    channel, column of four     global rt.                                 3,817
 r06    channel, facing pairs       sign-off     -0.33     -0.51     +0.08     0         0      619,000
+r07    top, weight table in spine  global rt.                                 9,108
+r07    top, ping-pong at centre    global rt.                                 8,132
+r07    top, ping-pong 1,200 µm     sign-off     -1.78     -8.58     -0.08     0         0      492,000
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 - `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.
@@ -30,3 +33,6 @@ r06    channel, facing pairs       sign-off     -0.33     -0.51     +0.08     0 
   location, functional paths within 0.1 ns, scan inputs open.
 - `r06 <r06_channel_route.rst>`_, the channel's banks in facing pairs, the
   routed channel and its first sign-off run.
+- `r07 <r07_top_route.rst>`_, the top's clock tree, its spine and strip
+  cleared for routing, the routed top, its sign-off run, flat timing, clock
+  skew and IR.

@@ -92,6 +92,17 @@ scheme = "synchroniser"
 from = ["mbist_en"]
 reason = "outside pin, sampled by the top's own two-stage synchronizer and by every channel's"
 
+# AXI4-Lite port
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the port answers only OKAY (00) or SLVERR (10), so the low response bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a whole 32-bit word, so the byte address bits are not decoded"
+
 # Scan
 [[allow]]
 what = "latch"
