@@ -43,7 +43,7 @@ commit `a01dabb`, RTL `6b0e019`), and the top figures from run r07 (flow commit 
 | insertion, slow corner | at most 5.1 ns | flat 5.343 ns (r07) | open |
 | static IR drop | 0.7% channel, 0.9% top | channel VDD 1.79% in one row beside a mirrored bank, 0.19% elsewhere, VSS 0.13% (r06); top VDD 1.25% and VSS 1.23% across the strip, the four channel copies within 0.16 mV of each other (r07) | open |
 | electrical | Liberty limits | channel: 7 slew and 9 capacitance misses at the slow corner (r06); top: 122 slew, 202 capacitance and 36 fanout misses at the slow corner (r07) | open |
-| DRC, LVS | clean | channel LVS clean, router 0 violations, the kit's DRC clean (r06); top router 0 violations, DRC and LVS not finished when this was written (r07) | met in the channel, open at the top |
+| DRC, LVS | clean | channel LVS clean, router 0 violations, the kit's DRC clean (r06); top router 0 violations and LVS clean outside the channel, whose inside waits for the channel's own pass; the top's DRC had not ended when this was written (r07) | met in the channel, open at the top |
 | testbench | 12 runs pass | 12 of 12 pass on the RTL and on both levels' final netlists (r06, r07) | met |
 | mutants | 85% of 30, 70% of 20 in control logic | channel 23 of 30 (76.7%) (r06); top 26 of 30 and 16 of 20 | open in the channel |
 | coverage | 90% lines and branches | 100% of lines, 100% of branches | met, in CI |
