@@ -72,7 +72,9 @@ overflow, and its repair left setup at +0.040 ns and hold met with 43 more
 buffers (router's estimate). Detailed routing took 58 minutes at eight
 threads and ended with no violation after two antenna rounds (3,497,255 µm of
 wire, 164,672 vias). The flow wrote the GDS with the channel's merged in.
-Flow commit 89c6c79, channel of r06.
+Flow commit 89c6c79, channel of r06. The top's steps were called directly on
+the flow, since the make stages would first have rebuilt the channel from the
+frozen RTL (commit 268aa5b).
 
 ``signoff run signoff/ssp_top.toml`` ran every check but DRC, which runs in a
 run of its own because it takes hours at this size. Its own lines for the
