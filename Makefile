@@ -226,10 +226,11 @@ ci-layout: check-cases
 	  --out $(early)/ssp_top
 
 # Sign-off
-# Each level is built to GDS and judged in a folder of its own, the channel
-# first, since the top reads the channel's run. The project's own scripts
-# follow on the same results. A level that the command leaves open still lets
-# the scripts run, and the target fails at the end.
+# Each level is built to GDS and judged in a folder of its own. The channel
+# is judged while the top is built, and the top's run follows, since it reads
+# the channel's run. The project's own scripts follow on the same results. A
+# level that the command leaves open still lets the scripts run, and the
+# target fails at the end.
 SIGNOFF_RUN_JOBS ?= 8
 signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_JOBS) --out $(BUILD)/signoff/$(1) \
   2>&1 | tee $(BUILD)/signoff/$(1).log
@@ -247,7 +248,7 @@ signoff-scripts:
 	$(MAKE) --no-print-directory -k scan flat-timing clock-tree utilization ir-maps ir-combined
 
 signoff:
-	-$(MAKE) --no-print-directory signoff-ssp_channel
+	-$(MAKE) --no-print-directory -j2 signoff-ssp_channel ssp_top-eco
 	-$(MAKE) --no-print-directory signoff-ssp_top
 	$(MAKE) --no-print-directory signoff-scripts
 	@for level in ssp_channel ssp_top; do \

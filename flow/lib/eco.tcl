@@ -555,10 +555,9 @@ proc eco_limit_nets {} {
 # Signal nets with a pin over its slew or capacitance limit
 # The clock tree is left out, since the resizer would buffer it as data.
 proc eco_signal_limit_nets {} {
-  set block [ord::get_db_block]
   set nets {}
   foreach net [eco_limit_nets] {
-    set db_net [$block findNet [get_full_name $net]]
+    set db_net [sta::sta_to_db_net $net]
     if {$db_net ne "NULL" && [$db_net getSigType] ne "CLOCK"} {
       lappend nets $net
     }
@@ -588,6 +587,110 @@ proc eco_read_extracted {folder} {
     puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $scales $corner] PF"]
     close $stream
     read_spef -corner $corner $path
+  }
+}
+
+# Move the lone buffer of a macro output to beside its pin
+# The router can take such a net round the pins along the macro's edge, so
+# the buffer goes to the pin, outside the edge by the tie spacing of
+# resize.tcl, and its own output net takes the distance.
+proc eco_pull_macro_loads {nets} {
+  set block [ord::get_db_block]
+  set offset [expr {6 * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach net $nets {
+    set driver ""
+    set loads {}
+    foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock] || [llength $loads] != 1} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set cell [get_lib_cells -of_objects [get_cells [$load getName]]]
+    if {[$load getPlacementStatus] ne "PLACED" || ![$cell is_buffer]} {
+      continue
+    }
+
+    # Find the macro edge that holds the pin
+    set pin [$driver getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set macro [[$driver getInst] getBBox]
+    set width [[$load getMaster] getWidth]
+    set height [[$load getMaster] getHeight]
+    set gaps [dict create \
+      west [expr {$x - [$macro xMin]}] east [expr {[$macro xMax] - $x}] \
+      south [expr {$y - [$macro yMin]}] north [expr {[$macro yMax] - $y}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+    switch $edge {
+      west {set x [expr {[$macro xMin] - $offset - $width}]; set y [expr {$y - $height / 2}]}
+      east {set x [expr {[$macro xMax] + $offset}]; set y [expr {$y - $height / 2}]}
+      south {set x [expr {$x - $width / 2}]; set y [expr {[$macro yMin] - $offset - $height}]}
+      north {set x [expr {$x - $width / 2}]; set y [expr {[$macro yMax] + $offset}]}
+    }
+    $load setLocation $x $y
+    incr moved
+  }
+  return $moved
+}
+
+# Repair on the extracted wiring
+# The edits judge new and changed nets by their placement estimate, which
+# can read a routed net well below its load. A new buffer routed at 401.5 fF
+# (run r10). In run r13 a 350 um clock-gate enable that the estimate put at
+# +0.18 ns signed off at -0.264 ns, and the weight table's A_DOUT[51], routed
+# round the macro's pin congestion to its buffer 119 um away, reached 69.45 fF
+# against 64 fF. Each round extracts the database as sign-off does, moves the
+# lone buffer of a macro output that is over its limit to the pin, repairs
+# the nets over a limit with half of each limit as margin, and repairs setup
+# and hold past their targets, until a round finds nothing to repair.
+proc eco_repair_extracted {log_stem route_args setup_target hold_target} {
+  for {set round 1} {$round <= 4} {incr round} {
+    eco_read_extracted $::env(RESULTS_DIR)
+    set nets [eco_signal_limit_nets]
+    lassign [eco_timing_summary "round $round on the extracted wiring"] setup - hold
+    puts "round $round: [llength $nets] signal nets over a limit on their extracted wiring"
+    if {[llength $nets] == 0 && $setup >= $setup_target && $hold >= $hold_target} {
+      return
+    }
+    if {$round == 4} {
+      puts "the extracted wiring still misses after three repairs"
+      return
+    }
+    set snapshot [eco_snapshot]
+    global_route -start_incremental
+    est::set_parasitics_src placement
+    puts "moved [eco_pull_macro_loads $nets] buffers to their macro pins"
+    foreach net $nets {
+      rsz::repair_net_cmd $net 0 50 50
+    }
+
+    # Repair timing with the changed nets on their estimates
+    # Setup is repaired a tenth of a nanosecond past its target, since the
+    # estimates of the nets that the repair changes read low.
+    puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
+    if {$setup < $setup_target} {
+      repair_timing -setup -setup_margin [expr {$setup_target + 0.1}] -repair_tns 100 -skip_gate_cloning -verbose
+    }
+    if {$hold < $hold_target} {
+      repair_timing -hold -hold_margin [expr {$hold_target + 0.02}] -verbose
+    }
+
+    # Legalize, reroute and repair antennas
+    eco_legalize $snapshot
+    puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
+    global_route -end_incremental
+    eco_detailed_route $::env(LOG_DIR)/${log_stem}_$round.log {*}$route_args
+    for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas]} {incr antenna_round} {
+      repair_antennas
+      eco_detailed_route $::env(LOG_DIR)/${log_stem}_${round}_antenna_$antenna_round.log {*}$route_args
+    }
   }
 }
 

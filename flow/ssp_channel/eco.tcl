@@ -121,33 +121,8 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   eco_detailed_route $::env(LOG_DIR)/eco_route_antenna_$round.log {*}$route_args
 }
 
-# Repair what breaks a limit on its extracted wiring
-# The first repair judges new and changed nets by their estimate, and such a
-# net can route above a limit (a new buffer at 401.5 fF, run r10). Each net
-# that sign-off's extraction would find over a limit is repaired again with
-# half of each limit as margin, in up to two more rounds.
-for {set round 1} {$round <= 3} {incr round} {
-  eco_read_extracted $::env(RESULTS_DIR)
-  set nets [eco_signal_limit_nets]
-  puts "round $round: [llength $nets] signal nets over a limit on their extracted wiring"
-  if {[llength $nets] == 0 || $round == 3} {
-    break
-  }
-  set round_snapshot [eco_snapshot]
-  global_route -start_incremental
-  est::set_parasitics_src placement
-  foreach net $nets {
-    rsz::repair_net_cmd $net 0 50 50
-  }
-  eco_legalize $round_snapshot
-  puts "unrouted [eco_unroute [eco_changed_nets $round_snapshot]] nets with changed pins"
-  global_route -end_incremental
-  eco_detailed_route $::env(LOG_DIR)/eco_route_limits_$round.log {*}$route_args
-  for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas]} {incr antenna_round} {
-    repair_antennas
-    eco_detailed_route $::env(LOG_DIR)/eco_route_limits_${round}_antenna_$antenna_round.log {*}$route_args
-  }
-}
+# Repair on the extracted wiring
+eco_repair_extracted eco_route_extracted $route_args 0.2 0.03
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)

@@ -125,33 +125,21 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   eco_detailed_route $::env(LOG_DIR)/eco_route_antenna_$round.log {*}$route_args
 }
 
-# Repair what breaks a limit on its extracted wiring
-# The first repair judges new and changed nets by their estimate, and such a
-# net can route above a limit (a new buffer at 401.5 fF, run r10). Each net
-# that sign-off's extraction would find over a limit is repaired again with
-# half of each limit as margin, in up to two more rounds.
-for {set round 1} {$round <= 3} {incr round} {
-  eco_read_extracted $::env(RESULTS_DIR)
-  set nets [eco_signal_limit_nets]
-  puts "round $round: [llength $nets] signal nets over a limit on their extracted wiring"
-  if {[llength $nets] == 0 || $round == 3} {
-    break
-  }
-  set round_snapshot [eco_snapshot]
-  global_route -start_incremental
-  est::set_parasitics_src placement
-  foreach net $nets {
-    rsz::repair_net_cmd $net 0 50 50
-  }
-  eco_legalize $round_snapshot
-  puts "unrouted [eco_unroute [eco_changed_nets $round_snapshot]] nets with changed pins"
-  global_route -end_incremental
-  eco_detailed_route $::env(LOG_DIR)/eco_route_limits_$round.log {*}$route_args
-  for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas]} {incr antenna_round} {
-    repair_antennas
-    eco_detailed_route $::env(LOG_DIR)/eco_route_limits_${round}_antenna_$antenna_round.log {*}$route_args
-  }
+# Repair on the extracted wiring
+# Setup is held 0.2 ns above zero, because flat timing across both levels
+# read the top's own paths up to 0.13 ns worse than the top's sign-off did
+# (run r13). The rounds judge slew by the Liberty limits, as sign-off does.
+# The flow's own 1 ns bound serves repair on estimates. Held here, it puts
+# the channels' profile returns and the test outputs over a limit that
+# sign-off does not set, and every round would try to repair them.
+set stream [open $::env(RESULTS_DIR)/../base/6_final.sdc]
+if {![regexp {set_max_transition (\S+) \[current_design\]} [read $stream] -> flow_bound]} {
+  eco_fail "the routed database's constraints set no slew bound"
 }
+close $stream
+set_max_transition 100 [current_design]
+eco_repair_extracted eco_route_extracted $route_args 0.2 0.03
+set_max_transition $flow_bound [current_design]
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
