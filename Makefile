@@ -231,8 +231,10 @@ ci-layout: check-cases
 # the channel's run. The project's own scripts follow on the same results. A
 # level that the command leaves open still lets the scripts run, and the
 # target fails at the end.
+# Each run writes its figures to runs/signoff.csv, which the README's table
+# and a release run are checked against.
 SIGNOFF_RUN_JOBS ?= 8
-signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_JOBS) --out $(BUILD)/signoff/$(1) \
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_JOBS) --record --out $(BUILD)/signoff/$(1) \
   2>&1 | tee $(BUILD)/signoff/$(1).log
 
 .PHONY: signoff signoff-ssp_channel signoff-ssp_top signoff-scripts
