@@ -672,11 +672,15 @@ proc eco_repair_extracted {log_stem route_args setup_target hold_target} {
     }
 
     # Repair timing with the changed nets on their estimates
-    # Setup is repaired a tenth of a nanosecond past its target, since the
-    # estimates of the nets that the repair changes read low.
+    # Setup is repaired 0.2 ns past its target, since the estimates of the
+    # nets that the repair changes read low: a repair to +0.279 ns came out
+    # at +0.071 ns once routed. Buffer removal is left out, because its
+    # slew estimate crashed OpenROAD on the routed top (signal 11 in
+    # Resizer::stitchTrees).
     puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
     if {$setup < $setup_target} {
-      repair_timing -setup -setup_margin [expr {$setup_target + 0.1}] -repair_tns 100 -skip_gate_cloning -verbose
+      repair_timing -setup -setup_margin [expr {$setup_target + 0.2}] -repair_tns 100 -skip_gate_cloning \
+        -skip_buffer_removal -verbose
     }
     if {$hold < $hold_target} {
       repair_timing -hold -hold_margin [expr {$hold_target + 0.02}] -verbose
