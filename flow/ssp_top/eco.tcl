@@ -46,8 +46,15 @@ if {$::env(ECO_STEP) eq "timing"} {
   exit
 }
 
-load_design ../base/6_final.odb ../base/6_final.sdc
-set_propagated_clock [all_clocks]
+# Load the routed top without its constraints
+# The written constraints keep the port budgets' reference registers from
+# the clock tree step, chosen on estimates. On the routed top of r13 the
+# reference of the scan inputs clocked 0.094 ns after the mean arrival at the
+# fast corner, so a hold miss of 0.013 ns in sign-off read +0.134 ns here.
+# The constraints are read once the extracted wiring is in, so that each
+# budget refers to a register at the mean, as in sign-off.
+close [open $::env(RESULTS_DIR)/eco_empty.sdc w]
+load_design ../base/6_final.odb eco_empty.sdc
 set block [ord::get_db_block]
 
 # Find the hot spots of each rail, one strap pitch to a tile
@@ -55,19 +62,31 @@ set tile [eco_strap_pitch VDD TopMetal1]
 set spots [eco_find_spots $::env(ECO_IR) $tile $threshold $prominence]
 puts [format "%d hot spots over %.2f mV at %.2f times the power" [llength $spots] $threshold $factor]
 
+# Read the constraints on sign-off's parasitics where its run judged this database
+# Sign-off scales each corner's wiring, so its figures bind.
+set signoff_spefs [eco_signoff_spefs $::env(ECO_SIGNOFF) $::env(RESULTS_DIR)/../base/6_final.odb]
+if {[llength $signoff_spefs]} {
+  foreach {corner spef} $signoff_spefs {
+    read_spef -corner $corner $spef
+  }
+} else {
+  eco_read_spef $::env(RESULTS_DIR)/../base/6_final.spef
+}
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # Time the routed top with its extracted wiring
 eco_read_spef $::env(RESULTS_DIR)/../base/6_final.spef
 set stream [open $::env(RESULTS_DIR)/eco_timing_before.txt w]
 puts $stream [eco_timing_summary "before the ECO"]
 close $stream
 
-# Repair against sign-off's own parasitics where its run judged this database
-# Sign-off scales each corner's wiring, so its figures bind.
-foreach {corner spef} [eco_signoff_spefs $::env(ECO_SIGNOFF) $::env(RESULTS_DIR)/../base/6_final.odb] {
+# Repair against sign-off's own parasitics
+foreach {corner spef} $signoff_spefs {
   read_spef -corner $corner $spef
-  set signoff_parasitics 1
 }
-if {[info exists signoff_parasitics]} {
+if {[llength $signoff_spefs]} {
   eco_timing_summary "with sign-off's parasitics"
 }
 
