@@ -11,7 +11,8 @@ behind the clock and supply requirements in the plan, section Integration
 notes.
 
 Every figure on this page names the run that made it. The channel signs off
-in run r11 and the top is not signed off in run r13 (see Sign-off status).
+in run r11 and the top in run r14, which are not yet one run of the whole
+block from a clean checkout (see Sign-off status).
 The hand-off views were last built from runs r06 and r07, and the tables
 that describe those views keep their figures.
 
@@ -159,12 +160,12 @@ as it stands. Feed both blocks from one point of your tree.
 insertion                                          slow corner       fast corner
 =================================================  ================  ============
 limit                                              5.1 ns
-every register, from ``core_clk`` (r13)            4.219 ns          2.094 ns
-``reg_clk`` registers, from ``reg_clk`` (r13)      3.651 to 3.714 ns 1.653 to 1.687 ns
+every register, from ``core_clk`` (r14)            4.219 ns          2.094 ns
+``reg_clk`` registers, from ``reg_clk`` (r14)      3.651 to 3.714 ns 1.653 to 1.687 ns
 =================================================  ================  ============
 
-The r13 figures come from ``make clock-tree``, flat across both levels on
-the routed top and the signed-off channel. The convolution engine must match
+The r14 figures come from ``make clock-tree``, flat across both levels on
+the top's final database and the signed-off channel. The convolution engine must match
 the insertion of the delivered block.
 
 Port budgets
@@ -198,10 +199,6 @@ synchronizers. The block bounds each to its first stages within one core
 period. The constraints assume a kit ``sg13g2_buf_4`` driving every input and
 0.010 pF on every output. If your chip drives a pin more weakly or loads it
 more heavily, the block must be timed again with your figures.
-
-In run r13 the top missed hold at the fast corner by 0.008 ns (functional
-mode) and 0.013 ns (shift mode) on one path, from ``scan_in[3]`` to the scan
-input of a register in ``u_profile_sum``.
 
 Supply and IR drop
 ------------------
@@ -246,7 +243,7 @@ VSS    4.77 mV             ``u_channel0`` at (763.92, 1,110.93) µm: top
                            2.24 mV + channel 1.57 mV                        met
 =====  ==================  ===============================================  ========
 
-These figures come from runs r11 and r13, with the channel at 56.55 mW. The
+These figures come from runs r11 and r14, with the channel at 56.55 mW. The
 top's drop at the copies' pins is 2.90 to 2.94 mV on VDD and 2.12 to 2.24 mV
 on VSS, and its own cells reach 3.08 mV and 2.86 mV at 1.25 times the power.
 
@@ -305,28 +302,25 @@ cycles are not covered by the block's constraints.
 Sign-off status
 ---------------
 
-The channel is signed off: its ``signoff`` run on the ECO's database gives
-SIGNOFF PASS (run r11). The top is not, and each miss below is recorded with
-its cause in the project's list of open items.
+Each level passes its ``signoff`` run on its ECO's database: the channel in
+run r11 and the top in run r14. The top's run reads the channel as a black
+box, since the channel's own run passed on the same GDS. These two runs are
+not one ``make signoff`` of the whole block from a clean checkout, and no
+release has been made, so the block is not yet signed off.
 
 =========================  =========================================  =======
 item                       result                                     run
 =========================  =========================================  =======
 channel                    SIGNOFF PASS, setup +0.291 ns, hold        r11
                            +0.048 ns, IR 0.101% and 0.131%
-top setup, slow            -0.264 ns on 2 endpoints, a clock-gate     r13
-                           enable across the strip
-top hold, fast             -0.008 ns (func), -0.013 ns (shift), one   r13
-                           scan input
-top capacitance            one weight-table output at 69.45 fF        r13
-                           against 64 fF
-top clocks, IR             met, IR 0.245% and 0.191%                  r13
-clock tree, flat           insertion 4.219 ns, block skew 0.756 ns,   r13
+top                        SIGNOFF PASS, setup +0.254 ns, hold        r14
+                           +0.083 ns, IR 0.245% and 0.191%
+clock tree, flat           insertion 4.219 ns, block skew 0.756 ns,   r14
                            skew in a channel up to 0.469 ns
-flat timing                setup -0.396 ns, hold -0.007 ns            r13
-combined IR                5.19 mV at 1.25x against 24 mV             r11, r13
+flat timing                setup +0.007 ns, hold +0.024 ns            r14
+combined IR                5.19 mV at 1.25x against 24 mV             r11, r14
 =========================  =========================================  =======
 
 The stricter antenna deck that counts across the channels' edges ran on the
 top's GDS of r13 before its ECO and found three gates at ratios of 200.7 and
-201.1, within the 220 that may stand.
+201.1, within the 220 that may stand. It was not run on the GDS of r14.

@@ -541,6 +541,41 @@ power along the straps, the worst VDD point is the north end of a
 ``u_channel1`` strap midway between two taps, and the worst VSS point is in
 the strip under ``u_channel1``, where the top's logic is dense.
 
+ECO step
+~~~~~~~~
+
+Each level's routed database goes through an ECO step before it is signed
+off, and the step's output is the level's final database.
+
+The step first solves the grid with every instance at 1.25 times its power in
+the power-virus run, fed from the level's own pins (the chip's ten taps at the
+top). It divides the core into square tiles one TopMetal1 strap pitch wide
+and takes the worst drop in each. A tile is a hot spot when its drop reaches a
+fifth of the level's share at 1.25 times the power, no tile within two of it
+is higher, and it stands a twentieth of the share above the median of those
+tiles. The shares of 8.4 mV in a channel and 10.8 mV at the top become
+10.5 mV and 13.5 mV at 1.25 times the power, so a hot spot reaches 2.1 mV in
+a channel and 2.7 mV at the top. The rule finds local peaks
+on a grid that already meets its limit, so that clustered clock buffers and
+rails that lost their vias are found while they are still small.
+
+A rail that crosses a strap of its net without a via stack gets the missing
+stacks along its whole length. Any other hot spot gets a TopMetal1 strap in
+the gap that holds it, where the clearance allows one, and clock buffers that
+cluster in its tile are spread apart. The step then repairs slew,
+capacitance, setup and hold on the sign-off run's parasitics, routes the
+changed nets and repairs antennas.
+
+The repair judges new and changed nets by their placement estimate, which
+reads long nets low. So the step then extracts its own database as sign-off
+does, with the capacitance scaled for each corner, and repairs again on that
+extraction until setup slack is at least 0.2 ns, hold slack at least 0.03 ns
+and no pin is over a Liberty limit, in at most three more rounds. The 0.2 ns
+covers the top's own paths, which flat timing across both levels reads up to
+0.13 ns worse than the top's sign-off run does (run r13). The top reads its
+constraints again on the extracted wiring, so that its port budgets count
+from the registers' mean clock arrival on the routed tree, as in sign-off.
+
 Timing budgets
 --------------
 

@@ -29,6 +29,7 @@ r10    channel after the ECO       sign-off     +0.34     0.00      +0.09     0 
 r11    channel, rebuilt, ECO       sign-off     +0.29     0.00      +0.05     0         0      607,000
 r12    top trial, spine fix        global rt.                                 0
 r13    top on the r11 channel      sign-off     -0.26     -0.35     -0.01     0         0      533,000
+r14    top, ECO on extracted RC    sign-off     +0.25     0.00      +0.08     0         0      533,000
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 - `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.
@@ -54,3 +55,5 @@ r13    top on the r11 channel      sign-off     -0.26     -0.35     -0.01     0 
   the weight table's ties and the blockage of its far side.
 - `r13 <r13_top_route.rst>`_, the top routed on the signed-off channel,
   through its ECO and judged.
+- `r14 <r14_top_eco.rst>`_, the top's ECO run again with repair on its
+  extracted wiring and its port budgets read again, to SIGNOFF PASS.

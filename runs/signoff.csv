@@ -20,18 +20,18 @@ ssp_top,bench_interp_multipliers,3
 ssp_top,bench_pulse_cycles,772
 ssp_top,bench_steady_end_ns,133124
 ssp_top,bench_steady_start_ns,65991
-ssp_top,cell_area_um2,533181
+ssp_top,cell_area_um2,533125
 ssp_top,core_area_um2,1.08904e+07
 ssp_top,die_area_um2,1.10226e+07
 ssp_top,excepted_endpoints,84
 ssp_top,exceptions,11
-ssp_top,hold_slack_ns,-0.013143
+ssp_top,hold_slack_ns,0.082666
 ssp_top,max_delays_ns,8.695
 ssp_top,period_ns,8.695
-ssp_top,power_mw,253.4
+ssp_top,power_mw,253.397
 ssp_top,prf_khz,148.964
 ssp_top,pulse_cycle_margin,24
-ssp_top,setup_slack_ns,-0.263985
+ssp_top,setup_slack_ns,0.25426
 ssp_top,synth_cells,10717
 ssp_top,timed_endpoints,30096
-ssp_top,wire_length_um,3.44728e+06
+ssp_top,wire_length_um,3.44759e+06

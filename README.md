@@ -11,13 +11,13 @@ placed four times under the top (`ssp_top`), with 19 SRAM macros.
 
 ![Routed top level](runs/ssp_top_final.png)
 
-The design is **not signed off**. The channel signs off: its `signoff` run
-on the ECO's database gives SIGNOFF PASS (run r11). The top was rebuilt on
-that channel and routed (run r13). Its `signoff` run ends SIGNOFF FAIL, on
-two setup endpoints (−0.264 ns), one hold endpoint (−0.013 ns) and one
-macro output over its capacitance limit, and on four rows of the pending
-list that its passing checks had outdated and that are now removed. DRC,
-LVS, IR, clocks and the flat clock tree pass at the top.
+The design is **not yet signed off**, because its sign-off runs do not yet
+come from one `make signoff` on a clean checkout. Each level passes on its
+own: the channel's `signoff` run on the ECO's database gives SIGNOFF PASS
+(run r11), and so does the top's, on the database of its ECO stage run again
+on the routed top of r13 (run r14). Flat timing, the flat clock tree, the
+combined IR drop and the scan shift pass on those two runs, and nothing is
+pending. The clean-checkout run and the release are the next step.
 
 The RTL is frozen from commit `268aa5b`. An RTL change now needs a reason
 from a report, a review or a failing test, named in its commit. The one such
@@ -28,31 +28,32 @@ channel's worst path of r06.
 
 Each figure names the run that made it. Runs are recorded in
 [runs/runs.rst](runs/runs.rst). The channel figures come from run r11 (flow
-commit `3871d65`, RTL `e9cb031`), the top's from run r13 (flow commit
-`5d32d6e`, on the channel of r11). Both are judged by `signoff run` on each
-level's ECO database, in a build folder rebuilt from empty, and the flat
-figures come from `make flat-timing` and `make clock-tree` on those runs.
+commit `3871d65`, RTL `e9cb031`), the top's from run r14 (the ECO stage of
+commit `210c6cf` on the routed top of r13, flow commit `5d32d6e`, on the
+channel of r11). Both are judged by `signoff run` on each level's ECO
+database, and the flat figures come from `make flat-timing`, `make
+clock-tree` and `make ir-combined` on those runs.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | channel setup +0.291 ns (r11); top setup −0.264 ns on 2 of 9,638 endpoints, a 3 mm clock-gate enable (r13); flat across both levels −0.396 ns (r13, `make flat-timing`) | met in the channel, open at the top |
-| register clock | 17.39 ns | no register-clock path among the misses (r13); its 223 registers arrive within 0.063 ns of each other, flat | met |
-| scan shift | 40 ns | shift-mode setup met at both levels and hold in the channel (r11, r13); every chain shifts a pattern in and out on the final netlists, 4 in the channel (up to 962 cycles) and 20 at the top (up to 1,071), `make scan` on r11 and r13 | met in the channel; shift-mode hold open at the top |
-| hold, fast corner | 0.05 ns uncertainty | channel +0.048 ns in every mode (r11); top −0.008 ns (func) and −0.013 ns (shift) on one scan input (r13); flat −0.007 ns (shift, r13) | met in the channel, open at the top |
-| memory BIST | passes on the final netlist | the bench's `mbist` run passes on the final netlists of both levels (r11, r13, gate-level, no delays) | met |
+| core clock, slow corner | 8.695 ns (115 MHz) | channel setup +0.291 ns (r11); top setup +0.254 ns (r14); flat across both levels +0.007 ns, on a path inside each channel (r14, `make flat-timing`) | met |
+| register clock | 17.39 ns | met in both levels' runs (r11, r14); its 223 registers arrive within 0.062 ns of each other, flat | met |
+| scan shift | 40 ns | shift-mode setup and hold met at both levels (r11, r14); every chain shifts a pattern in and out on the final netlists, 4 in the channel (up to 962 cycles) and 20 at the top (up to 1,071), `make scan` on r11 and r14 | met |
+| hold, fast corner | 0.05 ns uncertainty | channel +0.048 ns in every mode (r11); top +0.083 ns (r14); flat +0.024 ns (r14) | met |
+| memory BIST | passes on the final netlist | the bench's `mbist` run passes on the final netlists of both levels (r11, r14, gate-level, no delays) | met |
 | throughput, M = 3 | at most 796 cycles a pulse | 772 cycles, 149 kHz (bench run `workload`, which fails above 796 cycles) | met |
 | channel cells | planned 30,000 (was 18,000) | 29,971 without buffers and ties (r03) | plan corrected |
 | top's own cells | planned 10,000 (was 14,000) | 10,058 without buffers and ties (r04) | plan corrected |
 | channel utilization | 53%, 1.2:1 | 52.4% placed before the clock tree, 55.5% routed, core 1,540.32 x 1,285.20 µm (r11, `make utilization`) | met |
 | outlines | the die areas fixed at RTL freeze | channel 2,027,876 µm² (r08); top 6,657.60 x 1,655.64 µm, 4.02:1 | met |
-| skew within a channel | 0.6 ns | 0.469 ns slow, 0.287 ns fast, flat on the routed top (r13, `make clock-tree`) | met |
-| skew across the block | 0.8 ns | 0.756 ns slow, 0.532 ns fast, flat (r13) | met |
-| insertion, slow corner | at most 5.1 ns | 4.219 ns flat (r13); 2.094 ns at the fast corner | met |
-| static IR drop | 0.7% channel, 0.9% top | channel VDD 0.101%, VSS 0.131% (r11); top VDD 2.94 mV (0.245%) and VSS 2.29 mV (0.191%) from the chip's ten taps (r13) | met |
-| combined IR, 1.25 x power | 2% (24 mV) per rail | VDD 5.19 mV and VSS 4.77 mV, the top's drop at each channel copy added to the channel's own (r11 and r13, `make ir-combined`) | met |
-| electrical | Liberty limits | channel none over a limit (r11); top 1 capacitance pin, the weight table's `A_DOUT[51]` at 69.45 fF against 64 fF, and no slew or fanout pin (r13) | met in the channel, open at the top |
+| skew within a channel | 0.6 ns | 0.469 ns slow, 0.287 ns fast, flat on the routed top (r14, `make clock-tree`) | met |
+| skew across the block | 0.8 ns | 0.756 ns slow, 0.532 ns fast, flat (r14) | met |
+| insertion, slow corner | at most 5.1 ns | 4.219 ns flat (r14); 2.094 ns at the fast corner | met |
+| static IR drop | 0.7% channel, 0.9% top | channel VDD 0.101%, VSS 0.131% (r11); top VDD 2.94 mV (0.245%) and VSS 2.29 mV (0.191%) from the chip's ten taps (r14) | met |
+| combined IR, 1.25 x power | 2% (24 mV) per rail | VDD 5.19 mV and VSS 4.77 mV, the top's drop at each channel copy added to the channel's own (r11 and r14, `make ir-combined`) | met |
+| electrical | Liberty limits | no slew, capacitance or fanout pin over a limit at either level (r11, r14) | met |
 | DRC, LVS | clean | channel DRC (the kit's main rules) and LVS clean (r11); top DRC and LVS clean with the signed-off channel as a black box (r13) | met |
-| testbench | every run passes | 15 of 15 bench items on the RTL and 24 gate-level items on the channel's final netlist (r11); 17 and 24 at the top (r13) | met |
+| testbench | every run passes | 15 of 15 bench items on the RTL and 24 gate-level items on the channel's final netlist (r11); 17 and 24 at the top (r14) | met |
 | mutants | 85% of 30, 70% of 20 in control logic | channel 26 of 30 (86.7%) and 19 of 20 (r11), 83.3% by the top's bench alone as a release counts it, four survivors proved to change no output (`make equiv-mutants`); top 26 of 30 and 16 of 20 (r13) | met |
 | coverage | 90% lines and branches | 100% of lines, 100% of branches | met, in CI |
 
@@ -88,7 +89,7 @@ Other targets:
 |---|---|
 | `make ssp_channel-eco`, `make ssp_top-eco` | routed databases and GDS under `build/`, the ECO stage's output in each level's `eco` variant |
 | `make ssp_channel-abstract` | the channel's LEF and Liberty, one corner a session |
-| `make signoff` | both levels to GDS, `signoff run` of each, then the scripts below |
+| `make signoff` | both levels to GDS, `signoff run` of each with its figures recorded in `runs/signoff.csv`, then the scripts below |
 | `make scan`, `make scan-cases` | scan shift simulation of both levels' final netlists, and its bad input |
 | `make flat-timing`, `make clock-tree` | timing, clock skew and insertion flat across both levels, from the sign-off runs' netlists and parasitics |
 | `make utilization`, `make ir-maps`, `make levels-cases` | utilization of both levels, per-rail IR maps into `runs/`, and the bad inputs of these scripts |
@@ -115,28 +116,38 @@ channel at eight threads.
 
 ## Known weaknesses
 
-- The top misses setup by 0.264 ns on two endpoints, the clock gate of the
-  table-load slice beside `u_channel0`, whose enable crosses 3 mm from
-  `u_load_dist` through nine wire buffers while the gate's clock arrives
-  1.1 ns before the launching register's. Its ECO had repaired the path to
-  +0.18 ns on its own estimate, with nominal wire capacitance. Hold misses by
-  0.013 ns on one scan input, and one output pin of the weight table drives
-  69.45 fF against its 64 fF limit (run r13).
+- The figures above come from the channel's run r11 and the top's run r14,
+  not from one `make signoff` on a clean checkout. Run r14 is the top's ECO
+  stage run again, by its own commands, on the routed database of r13 in the
+  same build folder. The clean-checkout run, which the release needs, has not
+  been made since the ECO script changed.
 - The top's ECO found one hot spot that it could not clear, 3.36 mV at 1.25
   times the power at the strip's west end, where no strap fits. It is a
   quarter of the top's share and not a miss.
 - The top is built on the channel's views from its routed database before
   the ECO, so the channel's ECO repairs are not in the views that time the
-  top. The flat scripts time the ECO's netlist and agree with the top's run
-  within 0.13 ns.
+  top. The flat scripts time the ECO's netlist.
+- Flat timing passes with +0.007 ns of setup at the slow corner, on a path
+  inside each channel (`u_readout.credit[0]` to
+  `u_ctrl.descriptors_fetched[15]`), where the capture clock arrives 0.41 ns
+  before the launch. The channel's own run reads its worst path at +0.291 ns.
+  The difference was not analysed (run r14).
 - The top's ECO took the channel's power from the channel's sign-off run of
-  r11 on the command line (`ECO_SIGNOFF_ssp_channel`), because the ECO's own
-  power folder of the channel had been overwritten by a stopped run. The two
-  differ by 0.011 mW.
-- The ECO stage's repair rounds on extracted wiring found no net over a limit
-  at either level, so they have not yet acted on one.
+  r11 on the command line (`ECO_SIGNOFF_ssp_channel`), in r13 and r14,
+  because the ECO's own power folder of the channel had been overwritten by a
+  stopped run. The two differ by 0.011 mW.
+- The ECO's repair on the extracted wiring judges the nets that it changes by
+  their placement estimates, which read setup 0.1 to 0.2 ns high on the top,
+  so it repairs 0.2 ns past its target and took three rounds in r14. In one
+  round it found no changed net with wires to remove after a repair that
+  changed five cells. The router routed them and sign-off's routing check
+  passed, but the cause is not known.
+- Only the top's ECO reads its constraints again on the extracted wiring. The
+  channel's ECO keeps the port budgets' reference registers of its clock
+  tree step. The channel signs off with them (r11).
 - At a release only the design's own bench counts, and it catches 83.3% of
-  the channel's mutants against 85%. One further survivor is killed only by
+  the channel's mutants against 85%, so the release bars are not met until a
+  test of the top kills one more. One further survivor is killed only by
   the channel's own bench (`stalls`), because the top joins the four profiles
   beat by beat and never stalls a channel while it accumulates. Survivor 12
   (read enable stuck on) is proved at the bank, and that the fetch uses no
@@ -146,7 +157,7 @@ channel at eight threads.
   timing, and its expected shift counts come from the project's own tracer.
 - The stricter antenna deck ran on the top's GDS of r13 before its ECO. It
   reports 28 markers at three gates, with ratios of 200.7 and 201.1 against
-  200, within the 220 that may stand. It did not run on the ECO's GDS.
+  200, within the 220 that may stand. It did not run on the GDS of r14.
 - The channel's DRC runs the kit's main rules alone, as a release of this size
   does. The extra rules and the density rules were not run.
 - The hand-off views (`make handoff`) were built from runs r06 and r07 only.
