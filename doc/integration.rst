@@ -12,14 +12,13 @@ notes.
 
 Every figure on this page names the run that made it. The channel signs off
 in run r11 and the top in run r14, which are not yet one run of the whole
-block from a clean checkout (see Sign-off status).
-The hand-off views were last built from runs r06 and r07, and the tables
-that describe those views keep their figures.
+block from a clean checkout (see Sign-off status). The hand-off views were
+built from the final databases of those two runs.
 
 Views
 -----
 
-``make handoff HANDOFF_CHANNEL_RUN=r06 HANDOFF_TOP_RUN=r07`` writes the views
+``make handoff HANDOFF_CHANNEL_RUN=r11 HANDOFF_TOP_RUN=r14`` writes the views
 of both levels into ``build/handoff/``, one folder a level, and lists them
 with their checksums in ``SHA256SUMS``. The run names go on the IR maps. It
 takes the routed databases of the final stage and the outputs of each level's
@@ -75,27 +74,37 @@ each file at its own corner. ``make handoff`` stops if a file leaves a driver
 that has a load unannotated.
 
 Timed in OpenSTA with the hand-off netlists, parasitics and constraints
-alone, the views of r06 and r07 give the sign-off runs' figures:
+alone (the top with the channel's timing views), and with the Liberty files
+that the sign-off runs read, the views of r11 and r14 give the sign-off runs'
+figures:
 
 =======  ======  ======  ==================  ==================
 level    mode    corner  hand-off views      sign-off run
 =======  ======  ======  ==================  ==================
-channel  func    slow    setup -0.329 ns     setup -0.329 ns
-top      func    slow    setup -1.776 ns     setup -1.776 ns
-top      func    fast    hold -0.061 ns      hold -0.059 ns
-top      shift   fast    hold -0.074 ns      hold -0.075 ns
+channel  func    slow    setup +0.291 ns     setup +0.291 ns
+top      func    slow    setup +0.254 ns     setup +0.254 ns
+top      func    fast    hold +0.083 ns      hold +0.083 ns
+top      shift   fast    hold +0.083 ns      hold +0.083 ns
 =======  ======  ======  ==================  ==================
 
-The hold figures differ by up to 2 ps. The constraints name the same
-reference registers whether they are resolved at two corners or three, and
-the cause of the difference is not known.
+Note that the flow and the sign-off command read the standard-cell Liberty
+that the flow's platform carries, which is an earlier issue than the one in
+the kit's ``libs.ref``. The kit's issue is up to about 6% slower on small
+cells at the slow corner. Flat timing (``make flat-timing``) reads the kit's
+issue, and on r11 and r14 it gives a setup slack of +0.007 ns on the path
+from ``u_readout.credit[0]`` to ``u_ctrl.descriptors_fetched[15]`` in each
+channel, against +0.291 ns in the channel's own run and +0.254 ns from the
+same flat session with the platform's Liberty. Time the block with the
+platform's issue to reproduce the sign-off figures, and allow for the
+difference if your flow reads the kit's.
 
 Outline and pins
 ----------------
 
 All signal pins are at the die edge, on Metal2 on the north and south edges
 and on Metal3 on the west edge. The east edge has none. Coordinates are the
-pin centres in run r07, from the die's lower left corner.
+pin centres in the abstract of run r14, which are those of r07, from the
+die's lower left corner.
 
 =====  ======  =========================================  =========================
 edge   layer   ports                                      position (µm)
@@ -285,18 +294,18 @@ To shift the scan chains:
 3. Shift each chain for its length in cycles.
 
 =============  ========================  ===================  ====================
-chains         where                     flip-flops           shift cycles (r07)
+chains         where                     flip-flops           shift cycles (r14)
 =============  ========================  ===================  ====================
 0 to 3         the top's own registers   1,071 to 1,073       1,041 to 1,071
-4i+4 to 4i+7   through ``u_channel<i>``  999 to 1,002         937 to 964
+4i+4 to 4i+7   through ``u_channel<i>``  1,000 to 1,002       938 to 962
 =============  ========================  ===================  ====================
 
 A falling-edge flip-flop that follows a rising-edge one on a chain takes its
 bit half a cycle later, in the same cycle, so a chain has fewer shift cycles
 than flip-flops. Chains 0 to 2 each hold one lock-up latch where they
 pass from the ``core_clk`` tree to the ``reg_clk`` tree. The figures come from
-``make scan``, which shifts a pattern through every chain of the routed
-netlists of r06 and r07 without delays. Only shift is timed, so capture
+``make scan``, which shifts a pattern through every chain of the final
+netlists of r11 and r14 without delays. Only shift is timed, so capture
 cycles are not covered by the block's constraints.
 
 Sign-off status
