@@ -212,6 +212,8 @@ ci:
 	@echo "ci: all checks passed"
 
 ci-function:
+	signoff run signoff/ssp_channel.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/function_channel
 	signoff run signoff/ssp_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/function
 

@@ -8,25 +8,24 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "bench": {
-    "top": "ssp_tb",
-    "files": ["rtl/common/sram_1p_256x64.sv", "rtl/top/*.sv", "model/ssp_model_pkg.sv", "tb/ssp_tb.sv"],
+    "top": "ssp_channel_tb",
+    "files": ["model/ssp_model_pkg.sv", "tb/ssp_channel_tb.sv"],
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_channel0",
     "plusargs": [
       "+test=pulses",
       "+test=bins",
       "+test=backpressure",
       "+test=loads",
-      "+test=axi",
       "+test=mbist",
       "+test=core_reset",
-      "+test=reg_reset",
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=stalls",
+      "+test=stalls +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

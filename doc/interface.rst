@@ -438,6 +438,11 @@ A pulse is held from its packet's last beat until its last bin update is
 written back, so the pulse being accumulated counts as one of the two. It returns one channel profile per descriptor, in order, and a
 descriptor with zero centers returns a zero profile.
 
+A channel starts up as the top does, three cycles ahead of it. Its
+``cdesc_ready`` and ``cload_ready`` rise together, exactly 266 ``core_clk``
+cycles after the release of ``core_rst_n``, or 5,391 cycles with BIST, and two
+cycles earlier with ``test_mode`` high. Its ``mbist_done`` rises before them.
+
 Throughput
 ----------
 

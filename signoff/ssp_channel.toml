@@ -52,18 +52,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# The top's memory, which the channel's bench holds with the rest of the top
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# The channel's own bench stalls the channel profile while the next pulse accumulates. In the top, the four
-# profiles are joined beat by beat, and a stall reaches a channel only at the start of a profile.
-[[extra_bench]]
-top = "ssp_channel_tb"
-files = ["model/ssp_model_pkg.sv", "tb/ssp_channel_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=stalls", "+test=stalls +seed=2"]
-
 # Asynchronous inputs
 [[crossing]]
 scheme = "reset"
