@@ -42,8 +42,13 @@ if {$::env(ECO_STEP) eq "timing"} {
   exit
 }
 
-load_design ../base/6_final.odb ../base/6_final.sdc
-set_propagated_clock [all_clocks]
+# Load the routed channel without its written constraints
+# The written constraints keep the port budgets' reference registers from
+# the clock tree step, chosen on estimates. They are read again once the
+# extracted wiring is in, so that each budget refers to a register at the
+# mean arrival, as in sign-off.
+close [open $::env(RESULTS_DIR)/eco_empty.sdc w]
+load_design ../base/6_final.odb eco_empty.sdc
 set block [ord::get_db_block]
 
 # Find the hot spots of each rail, one strap pitch to a tile
@@ -53,6 +58,9 @@ puts [format "%d hot spots over %.2f mV at %.2f times the power" [llength $spots
 
 # Time the routed channel with its extracted wiring
 eco_read_spef $::env(RESULTS_DIR)/../base/6_final.spef
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 set stream [open $::env(RESULTS_DIR)/eco_timing_before.txt w]
 puts $stream [eco_timing_summary "before the ECO"]
 close $stream
