@@ -687,6 +687,7 @@ proc eco_repair_extracted {log_stem route_args setup_target hold_target} {
     }
 
     # Legalize, reroute and repair antennas
+    puts "placed [eco_partition_antennas $snapshot] antenna diodes at the partitions"
     eco_legalize $snapshot
     puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
     global_route -end_incremental
@@ -717,6 +718,80 @@ proc eco_legalize {snapshot} {
   }
   check_placement -verbose
 }
+
+# Antenna diodes at the partitions on the nets that the edits changed
+# A hardened partition's abstract carries no antenna areas, so neither the
+# router nor check_antennas sees a gate that a partition output drives, or
+# the gates behind a partition input, as at risk. The flow puts a diode
+# beside each such gate before routing (antenna.tcl). Buffers that the ECO
+# adds on those nets get one too, as does a partition input whose net the
+# edits split from its diode. A gate with a diode on its net within 10 um
+# needs no other.
+set ::eco_partition_masters {}
+proc eco_partition_antennas {snapshot} {
+  if {[llength $::eco_partition_masters] == 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+  set added 0
+  foreach net [eco_changed_nets $snapshot] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+
+    # Find the gates at risk and the diodes already on the net
+    set targets {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq "sg13g2_antennanp"} {
+        lappend diodes [lrange [$iterm getAvgXY] end-1 end]
+      } elseif {$master in $::eco_partition_masters} {
+        if {[$iterm isInputSignal]} {
+          lappend targets $iterm
+        } else {
+          foreach sink [$net getITerms] {
+            set sink_master [[[$sink getInst] getMaster] getName]
+            if {[$sink isInputSignal] && $sink_master ni [concat $::eco_partition_masters sg13g2_antennanp]} {
+              lappend targets $sink
+            }
+          }
+        }
+      }
+    }
+
+    # Place a diode beside each gate without one in reach
+    foreach target [lsort -unique $targets] {
+      lassign [lrange [$target getAvgXY] end-1 end] x y
+      set covered 0
+      foreach point $diodes {
+        lassign $point diode_x diode_y
+        if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
+          set covered 1
+          break
+        }
+      }
+      if {$covered} {
+        continue
+      }
+      set index [incr ::eco_antenna_count]
+      while {[$block findInst "eco_antenna_$index"] ne "NULL"} {
+        set index [incr ::eco_antenna_count]
+      }
+      set cell [odb::dbInst_create $block $diode "eco_antenna_$index"]
+      [$cell findITerm A] connect $net
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      lappend diodes [list $x $y]
+      incr added
+    }
+  }
+  return $added
+}
+set ::eco_antenna_count 0
 
 # Signal nets that an edit changed since a snapshot, as timing nets
 proc eco_changed_signal_nets {snapshot} {

@@ -129,7 +129,9 @@ puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-# Legalize only what the edits moved
+# Legalize only what the edits moved, with diodes at the channels
+set ::eco_partition_masters {ssp_channel}
+puts "placed [eco_partition_antennas $snapshot] antenna diodes at the channels"
 eco_legalize $snapshot
 
 # Reroute each net whose pins the edits changed or moved

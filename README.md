@@ -129,9 +129,12 @@ channel at eight threads.
   top. The flat scripts time the ECO's netlist.
 - Flat timing passes with +0.007 ns of setup at the slow corner, on a path
   inside each channel (`u_readout.credit[0]` to
-  `u_ctrl.descriptors_fetched[15]`), where the capture clock arrives 0.41 ns
-  before the launch. The channel's own run reads its worst path at +0.291 ns.
-  The difference was not analysed (run r14).
+  `u_ctrl.descriptors_fetched[15]`), against +0.291 ns in the channel's own
+  run (r14). The flat session reads the kit's standard-cell Liberty, which is
+  a later issue than the one that the flow and `signoff` read and is up to
+  about 6% slower on small cells. The same session with the flow's Liberty
+  gives +0.254 ns, the top's own worst path. The design was closed on the
+  flow's issue.
 - The top's ECO took the channel's power from the channel's sign-off run of
   r11 on the command line (`ECO_SIGNOFF_ssp_channel`), in r13 and r14,
   because the ECO's own power folder of the channel had been overwritten by a
@@ -142,9 +145,10 @@ channel at eight threads.
   round it found no changed net with wires to remove after a repair that
   changed five cells. The router routed them and sign-off's routing check
   passed, but the cause is not known.
-- Only the top's ECO reads its constraints again on the extracted wiring. The
-  channel's ECO keeps the port budgets' reference registers of its clock
-  tree step. The channel signs off with them (r11).
+- Both ECOs read their constraints again on the extracted wiring, so that
+  each port budget refers to a register at the mean clock arrival. For the
+  channel this landed after r11 and r15. Run again on the routed channel of
+  r11, the ECO wrote the same database as before.
 - The channel is signed off with its own bench, which drives the channel's
   ports, because the top joins the four profiles beat by beat and never
   stalls a channel's profile while the next pulse accumulates. The bench
@@ -157,9 +161,15 @@ channel at eight threads.
 - The scan shift simulation runs without delays on two-valued models. It shows
   that every chain is connected and shifts on the right edges, not shift
   timing, and its expected shift counts come from the project's own tracer.
-- The stricter antenna deck ran on the top's GDS of r13 before its ECO. It
-  reports 28 markers at three gates, with ratios of 200.7 and 201.1 against
-  200, within the 220 that may stand. It did not run on the GDS of r14.
+- The stricter antenna deck, which does not count a driver that only a
+  higher metal joins, reports twelve gates on the top's GDS of r14. Three
+  were there before the ECO (cumulative ratios 200.7 to 201.1 against 200,
+  within the 220 that may stand). Nine are buffers that the ECO added on
+  nets that a channel output drives (`cprof_data`, `channel_done`), at 202.3
+  to 301.4, because the channel's abstract carries no antenna areas and the
+  ECO put no diode beside them. `signoff` and the kit's own deck pass them.
+  The ECO now places a diode beside each such gate, which has not yet run in
+  a full ECO.
 - The channel's DRC runs the kit's main rules alone, as a release of this size
   does. The extra rules and the density rules were not run.
-- The hand-off views (`make handoff`) were built from runs r06 and r07 only.
+- The hand-off views (`make handoff`) were built from runs r11 and r14.
