@@ -30,6 +30,9 @@ r11    channel, rebuilt, ECO       sign-off     +0.29     0.00      +0.05     0 
 r12    top trial, spine fix        global rt.                                 0
 r13    top on the r11 channel      sign-off     -0.26     -0.35     -0.01     0         0      533,000
 r14    top, ECO on extracted RC    sign-off     +0.25     0.00      +0.08     0         0      533,000
+r15    channel, clean make         sign-off     +0.29     0.00      +0.05     0         0      607,000
+r15    top, clean make             sign-off     +0.25     0.00      +0.08     0         0      533,000
+r16    top ECO, channel diodes     sign-off     +0.30     0.00      +0.08     0         0      534,000
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 - `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.
@@ -57,3 +60,7 @@ r14    top, ECO on extracted RC    sign-off     +0.25     0.00      +0.08     0 
   through its ECO and judged.
 - `r14 <r14_top_eco.rst>`_, the top's ECO run again with repair on its
   extracted wiring and its port budgets read again, to SIGNOFF PASS.
+- `r15 <r15_clean_signoff.rst>`_, ``make signoff`` from a clean checkout:
+  both levels pass, with the same databases as r11 and r14.
+- `r16 <r16_top_eco_diodes.rst>`_, the stricter antenna deck on the ECO's
+  GDS, and a trial of the top's ECO with diodes at the channels.

@@ -11,13 +11,13 @@ placed four times under the top (`ssp_top`), with 19 SRAM macros.
 
 ![Routed top level](runs/ssp_top_final.png)
 
-The design is **not yet signed off**, because its sign-off runs do not yet
-come from one `make signoff` on a clean checkout. Each level passes on its
-own: the channel's `signoff` run on the ECO's database gives SIGNOFF PASS
-(run r11), and so does the top's, on the database of its ECO stage run again
-on the routed top of r13 (run r14). Flat timing, the flat clock tree, the
-combined IR drop and the scan shift pass on those two runs, and nothing is
-pending. The clean-checkout run and the release are the next step.
+The design is **signed off** at commit `7ee1868`: `make signoff` on a clean
+checkout of that commit (run r15) gives SIGNOFF PASS for both levels, and the
+project's own scripts (scan shift, flat timing, flat clock tree, utilization
+and the combined IR drop) pass. Nothing is pending. Release 1.0 has not been
+made. It needs a second clean-checkout run at the current head, whose channel
+bench, ECO constraints and ECO antenna diodes changed after r15 (see Known
+weaknesses).
 
 The RTL is frozen from commit `268aa5b`. An RTL change now needs a reason
 from a report, a review or a failing test, named in its commit. The one such
@@ -27,34 +27,34 @@ channel's worst path of r06.
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in
-[runs/runs.rst](runs/runs.rst). The channel figures come from run r11 (flow
-commit `3871d65`, RTL `e9cb031`), the top's from run r14 (the ECO stage of
-commit `210c6cf` on the routed top of r13, flow commit `5d32d6e`, on the
-channel of r11). Both are judged by `signoff run` on each level's ECO
-database, and the flat figures come from `make flat-timing`, `make
-clock-tree` and `make ir-combined` on those runs.
+[runs/runs.rst](runs/runs.rst). The figures come from run r15, `make
+signoff` on a clean checkout of commit `7ee1868` (RTL `e9cb031`), whose
+final databases are the same files as those of the channel's run r11 and
+the top's run r14. Both levels are judged by `signoff run` on each level's
+ECO database, and the flat figures come from `make flat-timing`, `make
+clock-tree` and `make ir-combined` in the same run.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | channel setup +0.291 ns (r11); top setup +0.254 ns (r14); flat across both levels +0.007 ns, on a path inside each channel (r14, `make flat-timing`) | met |
-| register clock | 17.39 ns | met in both levels' runs (r11, r14); its 223 registers arrive within 0.062 ns of each other, flat | met |
-| scan shift | 40 ns | shift-mode setup and hold met at both levels (r11, r14); every chain shifts a pattern in and out on the final netlists, 4 in the channel (up to 962 cycles) and 20 at the top (up to 1,071), `make scan` on r11 and r14 | met |
-| hold, fast corner | 0.05 ns uncertainty | channel +0.048 ns in every mode (r11); top +0.083 ns (r14); flat +0.024 ns (r14) | met |
-| memory BIST | passes on the final netlist | the bench's `mbist` run passes on the final netlists of both levels (r11, r14, gate-level, no delays) | met |
+| core clock, slow corner | 8.695 ns (115 MHz) | channel setup +0.291 ns; top setup +0.254 ns; flat across both levels +0.007 ns with the kit's later Liberty, on a path inside each channel (`make flat-timing`) | met |
+| register clock | 17.39 ns | met in both levels' runs; its 223 registers arrive within 0.062 ns of each other, flat | met |
+| scan shift | 40 ns | shift-mode setup and hold met at both levels; every chain shifts a pattern in and out on the final netlists, 4 in the channel (up to 962 cycles) and 20 at the top (up to 1,071), `make scan` | met |
+| hold, fast corner | 0.05 ns uncertainty | channel +0.048 ns in every mode; top +0.083 ns; flat +0.024 ns | met |
+| memory BIST | passes on the final netlist | the bench's `mbist` run passes on the final netlists of both levels (gate-level, no delays) | met |
 | throughput, M = 3 | at most 796 cycles a pulse | 772 cycles, 149 kHz (bench run `workload`, which fails above 796 cycles) | met |
 | channel cells | planned 30,000 (was 18,000) | 29,971 without buffers and ties (r03) | plan corrected |
 | top's own cells | planned 10,000 (was 14,000) | 10,058 without buffers and ties (r04) | plan corrected |
-| channel utilization | 53%, 1.2:1 | 52.4% placed before the clock tree, 55.5% routed, core 1,540.32 x 1,285.20 µm (r11, `make utilization`) | met |
+| channel utilization | 53%, 1.2:1 | 52.4% placed before the clock tree, 55.5% routed, core 1,540.32 x 1,285.20 µm (`make utilization`) | met |
 | outlines | the die areas fixed at RTL freeze | channel 2,027,876 µm² (r08); top 6,657.60 x 1,655.64 µm, 4.02:1 | met |
-| skew within a channel | 0.6 ns | 0.469 ns slow, 0.287 ns fast, flat on the routed top (r14, `make clock-tree`) | met |
-| skew across the block | 0.8 ns | 0.756 ns slow, 0.532 ns fast, flat (r14) | met |
-| insertion, slow corner | at most 5.1 ns | 4.219 ns flat (r14); 2.094 ns at the fast corner | met |
-| static IR drop | 0.7% channel, 0.9% top | channel VDD 0.101%, VSS 0.131% (r11); top VDD 2.94 mV (0.245%) and VSS 2.29 mV (0.191%) from the chip's ten taps (r14) | met |
-| combined IR, 1.25 x power | 2% (24 mV) per rail | VDD 5.19 mV and VSS 4.77 mV, the top's drop at each channel copy added to the channel's own (r11 and r14, `make ir-combined`) | met |
-| electrical | Liberty limits | no slew, capacitance or fanout pin over a limit at either level (r11, r14) | met |
-| DRC, LVS | clean | channel DRC (the kit's main rules) and LVS clean (r11); top DRC and LVS clean with the signed-off channel as a black box (r13) | met |
-| testbench | every run passes | 15 of 15 bench items on the RTL and 24 gate-level items on the channel's final netlist (r11); 17 and 24 at the top (r14) | met |
-| mutants | 85% of 30, 70% of 20 in control logic | channel 26 of 30 (86.7%) and 19 of 20 by its own bench, four survivors proved to change no output (`make equiv-mutants`); top 26 of 30 and 16 of 20 (r13) | met |
+| skew within a channel | 0.6 ns | 0.469 ns slow, 0.287 ns fast, flat on the routed top (`make clock-tree`) | met |
+| skew across the block | 0.8 ns | 0.756 ns slow, 0.532 ns fast, flat | met |
+| insertion, slow corner | at most 5.1 ns | 4.219 ns flat; 2.094 ns at the fast corner | met |
+| static IR drop | 0.7% channel, 0.9% top | channel VDD 0.101%, VSS 0.131%; top VDD 2.94 mV (0.245%) and VSS 2.29 mV (0.191%) from the chip's ten taps | met |
+| combined IR, 1.25 x power | 2% (24 mV) per rail | VDD 5.19 mV and VSS 4.77 mV, the top's drop at each channel copy added to the channel's own (`make ir-combined`) | met |
+| electrical | Liberty limits | no slew, capacitance or fanout pin over a limit at either level | met |
+| DRC, LVS | clean | channel DRC (the kit's main rules) and LVS clean; top DRC and LVS clean with the signed-off channel as a black box | met |
+| testbench | every run passes | 15 of 15 bench items on the RTL and 24 gate-level items on the channel's final netlist; 17 and 24 at the top | met |
+| mutants | 85% of 30, 70% of 20 in control logic | channel 26 of 30 (86.7%) and 19 of 20 with its own bench as an extra bench, 25 of 30 by the top's bench alone as a release counts it; four survivors proved to change no output (`make equiv-mutants`); top 26 of 30 and 16 of 20 | met |
 | coverage | 90% lines and branches | 100% of lines, 100% of branches | met, in CI |
 
 Every miss stands in `signoff/pending` with its figure and cause.
@@ -116,11 +116,10 @@ channel at eight threads.
 
 ## Known weaknesses
 
-- The figures above come from the channel's run r11 and the top's run r14,
-  not from one `make signoff` on a clean checkout. Run r14 is the top's ECO
-  stage run again, by its own commands, on the routed database of r13 in the
-  same build folder. The clean-checkout run, which the release needs, has not
-  been made since the ECO script changed.
+- The signed-off databases of r15 carry the weakness found by the stricter
+  antenna deck below. Its fix, the channel's own bench and the channel's
+  ECO reading its constraints again landed after r15. A clean-checkout run
+  of the current head has not been made, so the release is not made.
 - The top's ECO found one hot spot that it could not clear, 3.36 mV at 1.25
   times the power at the strip's west end, where no strap fits. It is a
   quarter of the top's share and not a miss.
@@ -130,7 +129,7 @@ channel at eight threads.
 - Flat timing passes with +0.007 ns of setup at the slow corner, on a path
   inside each channel (`u_readout.credit[0]` to
   `u_ctrl.descriptors_fetched[15]`), against +0.291 ns in the channel's own
-  run (r14). The flat session reads the kit's standard-cell Liberty, which is
+  run (r14, r15). The flat session reads the kit's standard-cell Liberty, which is
   a later issue than the one that the flow and `signoff` read and is up to
   about 6% slower on small cells. The same session with the flow's Liberty
   gives +0.254 ns, the top's own worst path. The design was closed on the
@@ -138,38 +137,45 @@ channel at eight threads.
 - The top's ECO took the channel's power from the channel's sign-off run of
   r11 on the command line (`ECO_SIGNOFF_ssp_channel`), in r13 and r14,
   because the ECO's own power folder of the channel had been overwritten by a
-  stopped run. The two differ by 0.011 mW.
+  stopped run. In r15 it took the power of its own run and wrote the same
+  database.
 - The ECO's repair on the extracted wiring judges the nets that it changes by
   their placement estimates, which read setup 0.1 to 0.2 ns high on the top,
-  so it repairs 0.2 ns past its target and took three rounds in r14. In one
+  so it repairs 0.2 ns past its target and took three rounds in r14 and r15. In one
   round it found no changed net with wires to remove after a repair that
   changed five cells. The router routed them and sign-off's routing check
   passed, but the cause is not known.
 - Both ECOs read their constraints again on the extracted wiring, so that
   each port budget refers to a register at the mean clock arrival. For the
-  channel this landed after r11 and r15. Run again on the routed channel of
-  r11, the ECO wrote the same database as before.
+  channel this landed after r15. Run again on the routed channel of r11
+  (r16), the ECO wrote the same database as before.
 - The channel is signed off with its own bench, which drives the channel's
   ports, because the top joins the four profiles beat by beat and never
   stalls a channel's profile while the next pulse accumulates. The bench
   checks the channel's start-up time as the interface specification gives it
   in section Channel partition ports. The channel's power and IR
-  figures of r11 come from the top's workload run, and the next sign-off
+  figures of r15 come from the top's workload run, and the next sign-off
   takes them from the channel's own. Survivor 12 (read enable stuck on) is
   proved at the bank, and that the fetch uses no other cycle is argued from
-  the RTL, not proved.
+  the RTL, not proved. The channel's bench checks the two-pulse queue only
+  by its effect (a fault there would hang a run), holds `scan_en` low and
+  does not read `scan_out`. Its 24 gate-level runs passed on the netlists of
+  r11 in `signoff run --only gatesim`, not yet in a full run.
 - The scan shift simulation runs without delays on two-valued models. It shows
   that every chain is connected and shifts on the right edges, not shift
   timing, and its expected shift counts come from the project's own tracer.
 - The stricter antenna deck, which does not count a driver that only a
-  higher metal joins, reports twelve gates on the top's GDS of r14. Three
-  were there before the ECO (cumulative ratios 200.7 to 201.1 against 200,
-  within the 220 that may stand). Nine are buffers that the ECO added on
+  higher metal joins, reports twelve gates on the top's GDS of r14 and r15.
+  Three were there before the ECO (cumulative ratios 200.7 to 201.1 against
+  200, within the 220 that may stand). Nine are buffers that the ECO added on
   nets that a channel output drives (`cprof_data`, `channel_done`), at 202.3
   to 301.4, because the channel's abstract carries no antenna areas and the
   ECO put no diode beside them. `signoff` and the kit's own deck pass them.
-  The ECO now places a diode beside each such gate, which has not yet run in
-  a full ECO.
+  The ECO now places a diode beside each such gate. In a trial of the top's
+  ECO on a copy of r13's routed top (r16) it placed 75, the deck then
+  reported only the three gates of before, and `signoff` passed with setup
+  +0.296 ns and hold +0.083 ns.
 - The channel's DRC runs the kit's main rules alone, as a release of this size
   does. The extra rules and the density rules were not run.
-- The hand-off views (`make handoff`) were built from runs r11 and r14.
+- The hand-off views (`make handoff`) were built from runs r11 and r14, whose
+  databases are those of r15.
