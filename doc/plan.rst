@@ -421,7 +421,9 @@ channels as well as its own.
 
 The power comes from the testbench's power-virus run: all channels at 128
 centers, back-to-back pulses, full-scale amplitudes of alternating sign, and
-table loads and profile output active. The multiplier arrays and their clock
+table loads and profile output active. The channel's own drop is judged
+under the channel testbench's workload run, which drives the same traffic
+into one channel's ports. The multiplier arrays and their clock
 buffers draw the densest current, between taps that cannot move. Hot spots on
 the routed design are cleared in the ECO step with added straps and vias and by
 spreading clock buffers, and each one is recorded with its drop before and
