@@ -160,7 +160,13 @@ channel at eight threads.
   the RTL, not proved. The channel's bench checks the two-pulse queue only
   by its effect (a fault there would hang a run), holds `scan_en` low and
   does not read `scan_out`. Its 24 gate-level runs passed on the netlists of
-  r11 in `signoff run --only gatesim`, not yet in a full run.
+  r11 in `signoff run --only gatesim`. A full `signoff run` of the channel
+  at commit `2d32ee6` on the databases of r11 (run by hand, not recorded)
+  passed every check but one: the record check, because the steady window
+  of the channel bench's workload (36,302 to 103,436 ns) differs from the
+  one in `runs/signoff.csv`, which holds the figures of r15 from the top's
+  bench. The channel's power in that run was 56.56 mW and its drop 0.10% and
+  0.13%, as in r15. The next `make signoff` records the new figures.
 - The scan shift simulation runs without delays on two-valued models. It shows
   that every chain is connected and shifts on the right edges, not shift
   timing, and its expected shift counts come from the project's own tracer.
