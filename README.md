@@ -72,12 +72,12 @@ The project needs these installed tools:
 
 ## Use
 
-The test command, which CI runs from a clean checkout (19 minutes on 15 cores, with other runs beside it):
+The test command, which CI runs from a clean checkout (16 minutes on 15 cores):
 
     make ci
 
-It runs `signoff run signoff/ssp_top.toml --only
-lock,design,bench,mutants,coverage`, the Icarus four-state start-up check
+It runs `signoff run --only lock,design,bench,mutants,coverage` on both
+levels, the Icarus four-state start-up check
 (`tests/xcheck/run.sh`), the channel flow through placement with its placed
 checks and the bad inputs that each check must catch (`make check-cases`),
 the channel's views from its placed database and the top's synthesis, and
