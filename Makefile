@@ -88,11 +88,14 @@ $(eval $(call stage,ssp_channel,route,$(channel_stamps)/grt.done,\
 $(eval $(call stage,ssp_channel,final,$(channel_stamps)/route.done,$(call orfs_route,ssp_channel) do-finish do-gds))
 
 # Write each corner's view in a session of its own, so that the fast view
-# does not get the slow clock-to-output. The views come from the routed
-# channel before its ECO, so that the top is built while the channel's ECO
-# runs. The ECO changes no pin and few cells, and the flat scripts time the
-# channel's final netlist. CI takes the views from the placed channel, which
-# gives the top's synthesis the same ports in a fraction of the time.
+# does not get the slow clock-to-output. The top is built on views of the
+# routed channel before its ECO, so that it is routed while the channel's ECO
+# runs. The top's ECO and sign-off read views of the channel's final
+# database, written to the channel's variant views. The channel's ECO
+# buffers long input nets, which shortens those inputs' paths and raised
+# their hold times by up to 0.25 ns at the fast corner. CI takes the views
+# from the placed channel, which gives the top's synthesis the same ports in
+# a fraction of the time.
 CHANNEL_VIEW_STAGE ?= final
 channel_view_db_place = 3_place.odb
 channel_view_db_cts = 4_cts.odb
@@ -105,6 +108,13 @@ channel_view = $(call orfs,ssp_channel) CORNERS=$(1) VIEW_DB=$(channel_view_db) 
 $(eval $(call stage,ssp_channel,abstract,$(channel_stamps)/$(CHANNEL_VIEW_STAGE).done,\
   $(call channel_view,slow) && $(call channel_view,typ) && $(call channel_view,fast)))
 
+channel_final_views = build/ssp_channel/results/ihp-sg13g2/ssp_channel/views
+channel_final_view = $(call orfs,ssp_channel) FLOW_VARIANT=views CORNERS=$(1) VIEW_DB=../eco/6_final.odb \
+  RUN_SCRIPT=$(CURDIR)/flow/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) run
+ssp_channel_views = $(ssp_channel_abstract)
+$(eval $(call stage,ssp_channel,views,$(channel_stamps)/eco.done,\
+  $(call channel_final_view,slow) && $(call channel_final_view,typ) && $(call channel_final_view,fast)))
+
 $(eval $(call stage,ssp_top,synth,$(channel_stamps)/abstract.done,$(call orfs,ssp_top) $(synth_steps)))
 $(eval $(call stage,ssp_top,floorplan,$(top_stamps)/synth.done,$(call orfs,ssp_top) do-floorplan))
 $(eval $(call stage,ssp_top,place,$(top_stamps)/floorplan.done,$(call orfs,ssp_top) do-place))
@@ -114,7 +124,7 @@ $(eval $(call stage,ssp_top,route,$(top_stamps)/grt.done,\
   $(call orfs_route,ssp_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 # The top's GDS takes the channel's final GDS, which the channel's ECO writes.
 # Between fill and the report, instances that share a net's name are renamed.
-$(eval $(call stage,ssp_top,final,$(top_stamps)/route.done $(channel_stamps)/eco.done,\
+$(eval $(call stage,ssp_top,final,$(top_stamps)/route.done $(channel_stamps)/views.done,\
   $(call orfs_route,ssp_top) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
   && $(call orfs_route,ssp_top) RUN_SCRIPT=$(CURDIR)/flow/lib/names.tcl RUN_LOG_NAME_STEM=6_1_names run \
   && $(call orfs_route,ssp_top) do-6_report elapsed do-gds))
@@ -225,7 +235,7 @@ ci-layout: check-cases
 	signoff run signoff/ssp_channel.toml --early $(call results,ssp_channel)/3_place.odb \
 	  --out $(early)/ssp_channel
 	signoff run signoff/ssp_top.toml --early $(call results,ssp_top)/1_2_yosys.v \
-	  --out $(early)/ssp_top
+	  -D channel=$(call results,ssp_channel) --out $(early)/ssp_top
 
 # Sign-off
 # Each level is built to GDS and judged in a folder of its own. The channel

@@ -22,9 +22,12 @@ eco_power_run = signoff run signoff/$(1).toml -D stage=base --only power,parasit
   || { tail -20 $(BUILD)/signoff/$(1)_routed.log; exit 1; }
 
 # ORFS in the ECO's variant, at the routing thread count
+# The top's ECO times the channels by the views of the channel's final
+# database.
 eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=$(ECO_VARIANT) \
-  NUM_CORES=$(ROUTE_CORES)
+  NUM_CORES=$(ROUTE_CORES) $(eco_views_$(1))
+eco_views_ssp_top = CHANNEL_VIEWS=$(CURDIR)/$(channel_final_views)
 
 # Run a step of the level's ECO script: level, step, log name, settings
 eco_step = $(call eco_orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl ECO_STEP=$(2) \
@@ -45,7 +48,8 @@ eco_steps = mkdir -p $(call eco_results,$(1)) $(call eco_reports,$(1)) $(BUILD)/
     ECO_IR=$(call eco_reports,$(1))/ir_after ECO_SPOTS=$(call eco_results,$(1))/eco_hot_spots.tsv)
 
 ssp_channel_eco = flow/eco.mk flow/lib/eco.tcl flow/lib/extract.tcl flow/ssp_channel/eco.tcl
-ssp_top_eco = flow/eco.mk flow/lib/eco.tcl flow/lib/extract.tcl flow/ssp_top/eco.tcl
+ssp_top_eco = flow/eco.mk flow/lib/eco.tcl flow/lib/extract.tcl flow/ssp_top/eco.tcl \
+  $(addprefix $(channel_final_views)/ssp_channel,.lef _slow.lib _typ.lib _fast.lib)
 
 $(eval $(call stage,ssp_channel,eco,$(channel_stamps)/final.done,$(call eco_steps,ssp_channel)))
 $(eval $(call stage,ssp_top,eco,$(top_stamps)/final.done,$(call eco_steps,ssp_top)))

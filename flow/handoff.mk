@@ -4,8 +4,9 @@
 HANDOFF_CHANNEL ?= $(call final,ssp_channel)
 HANDOFF_TOP ?= $(call final,ssp_top)
 
-# The channel's abstract and timing views, which the top was built with
-HANDOFF_CHANNEL_VIEWS ?= $(call results,ssp_channel)
+# The channel's abstract and timing views of its final database, which the
+# top's ECO and sign-off read
+HANDOFF_CHANNEL_VIEWS ?= $(BUILD)/ssp_channel/results/ihp-sg13g2/ssp_channel/views
 HANDOFF_SIGNOFF_CHANNEL ?= $(BUILD)/signoff/ssp_channel
 HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/ssp_top
 HANDOFF_OUT ?= $(BUILD)/handoff

@@ -10,10 +10,11 @@ related_clocks = [["core_clk", "reg_clk"]]
 patience = 4
 
 # Channel views and final database
-# An early run can point the channel at views of the placed channel. The ECO writes the final database, and its
-# power run before the edits judges the routed one with stage = "base".
+# The channel is timed by the views of its final database. An early run can point the channel at views of the
+# placed channel. The ECO writes the final database, and its power run before the edits judges the routed one
+# with stage = "base".
 [vars]
-channel = "build/ssp_channel/results/ihp-sg13g2/ssp_channel/base"
+channel = "build/ssp_channel/results/ihp-sg13g2/ssp_channel/views"
 stage = "eco"
 
 [files]
