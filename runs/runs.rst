@@ -33,6 +33,8 @@ r14    top, ECO on extracted RC    sign-off     +0.25     0.00      +0.08     0 
 r15    channel, clean make         sign-off     +0.29     0.00      +0.05     0         0      607,000
 r15    top, clean make             sign-off     +0.25     0.00      +0.08     0         0      533,000
 r16    top ECO, channel diodes     sign-off     +0.30     0.00      +0.08     0         0      534,000
+r17    channel, release            sign-off     +0.29     0.00      +0.05     0         0      607,000
+r17    top, release                sign-off     +0.21     0.00      +0.08     0         0      534,000
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 - `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.
@@ -64,3 +66,5 @@ r16    top ECO, channel diodes     sign-off     +0.30     0.00      +0.08     0 
   both levels pass, with the same databases as r11 and r14.
 - `r16 <r16_top_eco_diodes.rst>`_, the stricter antenna deck on the ECO's
   GDS, and a trial of the top's ECO with diodes at the channels.
+- `r17 <r17_release.rst>`_, release 1.0: ``make signoff`` from a clean
+  checkout of ``747ac5e`` and ``signoff run --release``, both levels pass.

@@ -11,13 +11,12 @@ placed four times under the top (`ssp_top`), with 19 SRAM macros.
 
 ![Routed top level](runs/ssp_top_final.png)
 
-The design is **signed off** at commit `7ee1868`: `make signoff` on a clean
-checkout of that commit (run r15) gives SIGNOFF PASS for both levels, and the
-project's own scripts (scan shift, flat timing, flat clock tree, utilization
-and the combined IR drop) pass. Nothing is pending. Release 1.0 has not been
-made. It needs a second clean-checkout run at the current head, whose channel
-bench, ECO constraints and ECO antenna diodes changed after r15 (see Known
-weaknesses).
+The design is **signed off**, and release 1.0 is made at commit `747ac5e`
+(tag `v1.0`): `make signoff` on a clean checkout of that commit (run r17)
+gives SIGNOFF PASS for both levels, the project's own scripts (scan shift,
+flat timing, flat clock tree, utilization and the combined IR drop) pass,
+and `signoff run --release` passes at both levels. Nothing is pending. What
+stays open is listed under Known weaknesses.
 
 The RTL is frozen from commit `268aa5b`. An RTL change now needs a reason
 from a report, a review or a failing test, named in its commit. The one such
@@ -27,16 +26,16 @@ channel's worst path of r06.
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in
-[runs/runs.rst](runs/runs.rst). The figures come from run r15, `make
-signoff` on a clean checkout of commit `7ee1868` (RTL `e9cb031`), whose
-final databases are the same files as those of the channel's run r11 and
-the top's run r14. Both levels are judged by `signoff run` on each level's
-ECO database, and the flat figures come from `make flat-timing`, `make
-clock-tree` and `make ir-combined` in the same run.
+[runs/runs.rst](runs/runs.rst). The figures come from run r17, `make
+signoff` on a clean checkout of commit `747ac5e` (RTL `e9cb031`). The
+channel's final database is the same file as that of r11 and r15. Both
+levels are judged by `signoff run` on each level's ECO database, and the
+flat figures come from `make flat-timing`, `make clock-tree` and `make
+ir-combined` in the same run.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, slow corner | 8.695 ns (115 MHz) | channel setup +0.291 ns; top setup +0.254 ns; flat across both levels +0.007 ns with the kit's later Liberty, on a path inside each channel (`make flat-timing`) | met |
+| core clock, slow corner | 8.695 ns (115 MHz) | channel setup +0.291 ns; top setup +0.209 ns; flat across both levels +0.007 ns with the kit's later Liberty, on a path inside each channel (`make flat-timing`) | met |
 | register clock | 17.39 ns | met in both levels' runs; its 223 registers arrive within 0.062 ns of each other, flat | met |
 | scan shift | 40 ns | shift-mode setup and hold met at both levels; every chain shifts a pattern in and out on the final netlists, 4 in the channel (up to 962 cycles) and 20 at the top (up to 1,071), `make scan` | met |
 | hold, fast corner | 0.05 ns uncertainty | channel +0.048 ns in every mode; top +0.083 ns; flat +0.024 ns | met |
@@ -46,10 +45,10 @@ clock-tree` and `make ir-combined` in the same run.
 | top's own cells | planned 10,000 (was 14,000) | 10,058 without buffers and ties (r04) | plan corrected |
 | channel utilization | 53%, 1.2:1 | 52.4% placed before the clock tree, 55.5% routed, core 1,540.32 x 1,285.20 µm (`make utilization`) | met |
 | outlines | the die areas fixed at RTL freeze | channel 2,027,876 µm² (r08); top 6,657.60 x 1,655.64 µm, 4.02:1 | met |
-| skew within a channel | 0.6 ns | 0.469 ns slow, 0.287 ns fast, flat on the routed top (`make clock-tree`) | met |
+| skew within a channel | 0.6 ns | 0.469 ns slow, 0.288 ns fast, flat on the routed top (`make clock-tree`) | met |
 | skew across the block | 0.8 ns | 0.756 ns slow, 0.532 ns fast, flat | met |
-| insertion, slow corner | at most 5.1 ns | 4.219 ns flat; 2.094 ns at the fast corner | met |
-| static IR drop | 0.7% channel, 0.9% top | channel VDD 0.101%, VSS 0.131%; top VDD 2.94 mV (0.245%) and VSS 2.29 mV (0.191%) from the chip's ten taps | met |
+| insertion, slow corner | at most 5.1 ns | 4.222 ns flat; 2.095 ns at the fast corner | met |
+| static IR drop | 0.7% channel, 0.9% top | channel VDD 0.101%, VSS 0.131%; top VDD 2.94 mV (0.245%) and VSS 2.24 mV (0.187%) from the chip's ten taps | met |
 | combined IR, 1.25 x power | 2% (24 mV) per rail | VDD 5.19 mV and VSS 4.77 mV, the top's drop at each channel copy added to the channel's own (`make ir-combined`) | met |
 | electrical | Liberty limits | no slew, capacitance or fanout pin over a limit at either level | met |
 | DRC, LVS | clean | channel DRC (the kit's main rules) and LVS clean; top DRC and LVS clean with the signed-off channel as a black box | met |
@@ -116,16 +115,15 @@ channel at eight threads.
 
 ## Known weaknesses
 
-- The signed-off databases of r15 carry the weakness found by the stricter
-  antenna deck below. Its fix, the channel's own bench and the channel's
-  ECO reading its constraints again landed after r15. A clean-checkout run
-  of the current head has not been made, so the release is not made.
 - The top's ECO found one hot spot that it could not clear, 3.36 mV at 1.25
   times the power at the strip's west end, where no strap fits. It is a
   quarter of the top's share and not a miss.
-- The top is built on the channel's views from its routed database before
-  the ECO, so the channel's ECO repairs are not in the views that time the
-  top. The flat scripts time the ECO's netlist.
+- The top is placed and routed on the channel's views from its routed
+  database before the ECO, so that it is routed while the channel's ECO runs.
+  Its ECO and sign-off read views of the channel's final database, which the
+  hand-off ships. The two differ by up to 0.93 ns of input setup at the slow
+  corner and 0.25 ns of input hold at the fast corner, on three inputs that
+  the channel's ECO buffered (r17). The abstract LEF is the same file.
 - Flat timing passes with +0.007 ns of setup at the slow corner, on a path
   inside each channel (`u_readout.credit[0]` to
   `u_ctrl.descriptors_fetched[15]`), against +0.291 ns in the channel's own
@@ -143,8 +141,10 @@ channel at eight threads.
   their placement estimates, which read setup 0.1 to 0.2 ns high on the top,
   so it repairs 0.2 ns past its target and took three rounds in r14 and r15. In one
   round it found no changed net with wires to remove after a repair that
-  changed five cells. The router routed them and sign-off's routing check
-  passed, but the cause is not known.
+  resized cells. A probe on the top's ECO database showed that
+  `repair_timing` itself removes the detailed wires of the nets on the cells
+  that it resizes, so those nets are already unrouted and the router routes
+  them. Sign-off's routing check passed.
 - Both ECOs read their constraints again on the extracted wiring, so that
   each port budget refers to a register at the mean clock arrival. For the
   channel this landed after r15. Run again on the routed channel of r11
@@ -154,8 +154,8 @@ channel at eight threads.
   stalls a channel's profile while the next pulse accumulates. The bench
   checks the channel's start-up time as the interface specification gives it
   in section Channel partition ports. The channel's power and IR
-  figures of r15 come from the top's workload run, and the next sign-off
-  takes them from the channel's own. Survivor 12 (read enable stuck on) is
+  figures of r15 came from the top's workload run, and those of r17 from
+  the channel's own. Survivor 12 (read enable stuck on) is
   proved at the bank, and that the fetch uses no other cycle is argued from
   the RTL, not proved. The channel's bench checks the two-pulse queue only
   by its effect (a fault there would hang a run), holds `scan_en` low and
@@ -166,7 +166,7 @@ channel at eight threads.
   of the channel bench's workload (36,302 to 103,436 ns) differs from the
   one in `runs/signoff.csv`, which holds the figures of r15 from the top's
   bench. The channel's power in that run was 56.56 mW and its drop 0.10% and
-  0.13%, as in r15. The next `make signoff` records the new figures.
+  0.13%, as in r15. Run r17 recorded these figures from the channel's own bench.
 - The scan shift simulation runs without delays on two-valued models. It shows
   that every chain is connected and shifts on the right edges, not shift
   timing, and its expected shift counts come from the project's own tracer.
@@ -183,5 +183,7 @@ channel at eight threads.
   +0.296 ns and hold +0.083 ns.
 - The channel's DRC runs the kit's main rules alone, as a release of this size
   does. The extra rules and the density rules were not run.
-- The hand-off views (`make handoff`) were built from runs r11 and r14, whose
-  databases are those of r15.
+- The hand-off views (`make handoff`) were built from run r17.
+- The stricter antenna deck has not read the top's GDS of r17. On the GDS of
+  r14 and r15 it reported the twelve gates above, and the ECO's diodes for
+  them are in r17's database.
