@@ -10,15 +10,18 @@ their behaviour are specified in the interface specification, and the reasons
 behind the clock and supply requirements in the plan, section Integration
 notes.
 
-Every figure on this page names the run that made it. The block is signed
-off by run r15, ``make signoff`` on a clean checkout, whose final databases
-are the same files as those of the channel's run r11 and the top's run r14.
-The hand-off views were built from the final databases of r11 and r14.
+Every figure on this page names the run that made it. Release 1.0 is run
+r17, ``make signoff`` on a clean checkout of ``747ac5e``, in which both levels
+pass, and the hand-off views were built from it. The channel's final
+database of r17 is the same file as that of r11 and r15, so the channel's
+figures of r11 stand. Figures marked r14 come from the top before r17, whose
+ECO then read the channel's earlier views.
+
 
 Views
 -----
 
-``make handoff HANDOFF_CHANNEL_RUN=r11 HANDOFF_TOP_RUN=r14`` writes the views
+``make handoff HANDOFF_CHANNEL_RUN=r17 HANDOFF_TOP_RUN=r17`` writes the views
 of both levels into ``build/handoff/``, one folder a level, and lists them
 with their checksums in ``SHA256SUMS``. The run names go on the IR maps. It
 takes the routed databases of the final stage and the outputs of each level's
@@ -32,12 +35,13 @@ view                        files                          how it is made
 layout                      ``LEVEL.gds``                  the flow's final GDS, the top's with the
                                                            channel's merged in
 abstract                    ``LEVEL.lef``                  The channel's is the one that the top was
-                                                           built and signed off with, written from the
-                                                           routed channel before its ECO. The top's is
+                                                           built and signed off with. The files written
+                                                           before and after its ECO are the same. The top's is
                                                            written from its final database with every
                                                            occupied layer blocked.
-timing model                ``LEVEL_slow.lib``,            The channel's are the ones that the top was
-                            ``LEVEL_typ.lib``,             built and signed off with. The top's are
+timing model                ``LEVEL_slow.lib``,            The channel's are written from its final
+                            ``LEVEL_typ.lib``,             database, and the top's ECO and sign-off read
+                                                           them. The top's are
                             ``LEVEL_fast.lib``             written from its final database in the
                                                            functional mode, one corner a session.
 netlist                     ``LEVEL.v``                    without supply pins and without fill and
