@@ -94,6 +94,7 @@ A reset of the core domain alone:
   that load again, from its header;
 * ends a composite profile that was being sent without ``prof_last``. The next
   beat after the reset belongs to a new profile;
+* clears ``CLIP``, which reads zero while the reset lasts;
 * leaves the register domain running. An AXI access to the weight table while
   the core domain is in reset or not yet ready completes with ``SLVERR``, a
   write has no effect and a read returns zero. Registers of the register
@@ -101,9 +102,12 @@ A reset of the core domain alone:
 
 A reset of the register domain alone:
 
-* returns every register to its reset value (``CARRIER_STEP`` to zero) and
-  drops an AXI transaction in progress without a response. All AXI ready and
-  valid outputs are low while it lasts;
+* returns ``CARRIER_STEP`` to zero and drops an AXI transaction in progress
+  without a response. All AXI ready and valid outputs are low while it lasts,
+  and the port takes an access again from the first ``reg_clk`` cycle after
+  it ends;
+* leaves ``STATUS``, ``PROFILE_COUNT`` and ``CLIP`` as they are, because the
+  core domain keeps them;
 * leaves the core domain running. Descriptors accepted during the reset carry
   a carrier step of zero. A weight-table write that was already handed to the
   core domain completes there, and its response is lost.
@@ -283,11 +287,16 @@ Register bits that the table does not list read zero.
 ========  ==================  ======  ===========  ===========================================
 address   name                access  reset        meaning
 ========  ==================  ======  ===========  ===========================================
-0x000     ``ID``              RO      0x5353_5001  block identifier and version
+0x000     ``ID``              RO      0x5353_5002  block identifier and version
+                                                   (0x5353_5001 in release 1.0)
 0x004     ``STATUS``          RO      0            [0] core_ready, [1] mbist_done,
                                                    [2] mbist_fail
 0x008     ``PROFILE_COUNT``   RO      0            composite profiles sent since the last
                                                    core reset, 32 bits, wrapping
+0x00C     ``CLIP``            RW1C,   0            [0] a composite profile was clipped
+                              RO                   since bit 0 was last cleared,
+                                                   [31:16] clipped profiles since the last
+                                                   core reset, 16 bits, wrapping
 0x010     ``CARRIER_STEP0``   RW      0            [15:0] carrier phase step of channel 0
 0x014     ``CARRIER_STEP1``   RW      0            channel 1
 0x018     ``CARRIER_STEP2``   RW      0            channel 2
@@ -322,6 +331,38 @@ have been written.
 
 ``CARRIER_STEP`` is an unsigned phase step per bin. It is read when a descriptor is accepted, and its value then
 goes with that descriptor.
+
+Profile clip status
+~~~~~~~~~~~~~~~~~~~
+
+``CLIP`` tells you whether the final ``sat16`` of the composite profile
+limited any value. It exists from release 1.1, whose ``ID`` reads
+0x5353_5002. In release 1.0 address 0x00C reads zero.
+
+A composite profile is clipped when at least one of its I or Q sums lies
+outside -32,768 to 32,767 before ``sat16``. It counts once, when its last
+beat has been summed, however many of its values were limited.
+``CLIP[31:16]`` then increments and ``CLIP[0]`` is set, both at the same
+``core_clk`` edge, before the profile's ``prof_last`` beat leaves the block.
+A read of ``CLIP`` always returns bit 0 and the count from one ``core_clk``
+edge. Note that ``PROFILE_COUNT`` counts a profile only once it has been
+sent, so the clip count can include up to two profiles that still wait in
+the ping-pong buffers.
+
+A write with ``wstrb[0]`` and ``wdata[0]`` set clears bit 0, once, before the
+write's response. Any other write to ``CLIP`` changes nothing, and no write
+changes the count. You find the profiles clipped between two reads as the
+difference of their counts, modulo 2^16, so a profile that clips between your
+read and your clear is never lost. When the clear and the count of a clipped
+profile fall on the same ``core_clk`` edge, the profile wins: bit 0 reads 1
+and the count includes it.
+
+``CLIP`` is kept in the core domain, like ``STATUS`` and ``PROFILE_COUNT``. A
+core reset clears both fields, ``CLIP`` reads zero while the core domain is in
+reset, and a profile that the reset cuts off is not counted. A write to
+``CLIP`` during a core reset answers ``OKAY`` and has no effect. A register reset
+leaves ``CLIP`` as it was. A clearing write that a register reset cuts off may
+or may not have cleared bit 0.
 
 Arithmetic
 ----------

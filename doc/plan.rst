@@ -756,6 +756,58 @@ The channel's utilization counts the placed cells and the macros of the
 placed channel (run r06), and the top's outline follows from the channel's
 by the strip's dimensions under Floorplan.
 
+Release 1.1: profile clip status
+--------------------------------
+
+Release 1.1 adds the ``CLIP`` register (interface specification, section
+Profile clip status) as an ECO on release 1.0's routed top. Release 1.0's
+RTL, bench, constraints and flow stay as they are, so ``make`` still builds
+its databases bit for bit. The change is a patch to a copy of the sources
+(eco/clip_status), and a scripted stage on the top's final database.
+
+The state lives in the core domain, in a new unit ``clip_status`` on
+``core_clk`` beside ``profile_sum``:
+
+=====================  ===============================================================
+register               function
+=====================  ===============================================================
+``profile_clipped``    a beat of the profile in the adder has been clipped so far
+``profile_event``      the profile's last beat has been summed and the profile clipped
+``clipped``            ``CLIP[0]``
+``count``              ``CLIP[31:16]``
+``clear_seen``         the clear as sampled one ``core_clk`` edge earlier
+=====================  ===============================================================
+
+The clip event therefore never crosses. The register port reads the flag and
+the count straight from the core registers, as it already reads
+``PROFILE_COUNT``, and both change at one ``core_clk`` edge, so a read sees
+them together. The clear crosses the other way. A write to ``CLIP`` with
+``wdata[0]`` and ``wstrb[0]`` set raises ``clip_clear`` for its one execute
+cycle of ``reg_clk``, which the core registers see at two edges. Only the
+first acts, because ``clear_seen`` remembers the first. A new write cannot
+raise the clear again before it has been low for a ``reg_clk`` cycle, since
+a write takes four ``reg_clk`` cycles at least. The flag is set by
+``profile_event`` and held unless the clear acts, so a profile counted on the
+clear's edge wins. A core reset clears all five registers, and a register
+reset leaves them.
+
+No multicycle path or exception is added. Both crossings are ordinary
+synchronous paths between the two clocks, timed as the other register reads
+are.
+
+The ECO adds 20 registers and 63 gates. Synthesis of the patched sources
+gives 59 cells more than release 1.0's netlist, but maps some 600 gates of
+the register file and the adder differently, so it cannot serve as the
+patch. The ECO taps release 1.0's nets
+rather than copying their cones: the two saturation selects of each lane of
+the adder, the decodes of address bits [11:4] and [11:2] being zero, the
+execute state's register, and the sum's valid and profile-start registers.
+A script finds the taps by simulating release 1.0's final netlist against
+each function. The new registers stay off the scan chains, so that release
+1.0's chains, their lengths and the shift test stay as they are. Capture
+patterns must be generated again, because the read data registers now
+capture the new registers, which the patterns have to treat as unknown.
+
 Integration notes
 -----------------
 
