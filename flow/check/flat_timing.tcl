@@ -1,65 +1,99 @@
 # Flat timing across both levels
 
 set check "flat timing"
+set kit_scene 1
 source [file join [file dirname [info script]] flat_session.tcl]
-
-# Measure worst slack and total negative slack
 puts "$session: timing"
-set setup_slack [sta::worst_slack -max]
-set setup_tns [sta::total_negative_slack -max]
-set hold_slack [sta::worst_slack -min]
-set hold_tns [sta::total_negative_slack -min]
 
-# OpenSTA gives a slack of about 1e30 when no path is timed
-foreach slack [list $setup_slack $hold_slack] {
-  if {abs($slack) > 1e6} {
-    stop "no path is timed"
-  }
-}
-
-# Measure hold at every memory input after the tree
-set macro_hold 1e30
-set macro_pin ""
-set macro_pins 0
+# Find the memory inputs that are timed for hold
+set macro_inputs {}
 foreach cell [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_*"] {
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     set slack [get_property $pin slack_min]
-    if {$slack eq "" || abs($slack) > 1e6} {
-      continue
-    }
-    incr macro_pins
-    if {$slack < $macro_hold} {
-      set macro_hold $slack
-      set macro_pin [get_full_name $pin]
+    if {$slack ne "" && abs($slack) < 1e6} {
+      lappend macro_inputs $pin
     }
   }
 }
-if {$macro_pins == 0} {
+if {[llength $macro_inputs] == 0} {
   stop "no memory input pin is timed"
 }
-puts [format "%s: macro input hold slack %.3f ns at %s, over %d pins" $session $macro_hold $macro_pin $macro_pins]
 
-# Write the worst paths of every group
-set report $out.rpt
-puts "$session: writing $report"
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {fanout capacitance slew} -digits 3 > $report
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
-  -fields {fanout capacitance slew} -digits 3 >> $report
+# Measure worst slack and total negative slack of one scene
+# OpenSTA gives a slack of about 1e30 when no path is timed.
+proc measure {scene} {
+  set setup_slack [sta::worst_slack -max -scene $scene]
+  set setup_tns [sta::total_negative_slack -max -scene $scene]
+  set hold_slack [sta::worst_slack -min -scene $scene]
+  set hold_tns [sta::total_negative_slack -min -scene $scene]
+  foreach slack [list $setup_slack $hold_slack] {
+    if {abs($slack) > 1e6} {
+      stop "no path is timed in scene $scene"
+    }
+  }
 
-# Judge both checks
-set figures [list \
-  "setup slack" [list [format %.3f $setup_slack] min] \
-  "setup TNS" [list [format %.3f $setup_tns] min] \
-  "hold slack" [list [format %.3f $hold_slack] min] \
-  "hold TNS" [list [format %.3f $hold_tns] min] \
-  "macro input hold slack" [list [format %.3f $macro_hold] min]]
-set summary [format "setup slack %.3f ns (TNS %.3f ns), hold slack %.3f ns (TNS %.3f ns)" \
-  $setup_slack $setup_tns $hold_slack $hold_tns]
-if {$setup_slack < 0 || $hold_slack < 0} {
-  write_result FAIL $figures
+  # Take the hold slack of every memory input from this scene's paths alone
+  # The slack_min property is the worst over all scenes. A path's tag names
+  # its scene second.
+  set macro_hold 1e30
+  set macro_pin ""
+  foreach pin $::macro_inputs {
+    foreach edge {rise fall} {
+      set paths [[lindex [$pin vertices] 0] path_iterator $edge min]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[lindex [$path tag] 1] ne $scene} {
+          continue
+        }
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$slack < $macro_hold} {
+          set macro_hold $slack
+          set macro_pin [get_full_name $pin]
+        }
+      }
+      $paths finish
+    }
+  }
+  if {$macro_pin eq ""} {
+    stop "no hold path at a memory input in scene $scene"
+  }
+  puts [format "%s: scene %s, macro input hold slack %.3f ns at %s, over %d pins" \
+    $::session $scene $macro_hold $macro_pin [llength $::macro_inputs]]
+
+  return [dict create "setup slack" $setup_slack "setup TNS" $setup_tns "hold slack" $hold_slack \
+    "hold TNS" $hold_tns "macro input hold slack" $macro_hold]
+}
+
+# Summarize one scene, and format its figures for the summary of all sessions
+proc summary {values} {
+  format "setup slack %.3f ns (TNS %.3f ns), hold slack %.3f ns (TNS %.3f ns)" \
+    [dict get $values "setup slack"] [dict get $values "setup TNS"] \
+    [dict get $values "hold slack"] [dict get $values "hold TNS"]
+}
+
+proc figures {values} {
+  dict map {label value} $values {list [format %.3f $value] min}
+}
+
+set values [measure signoff]
+set kit_values [measure kit]
+
+# Write the worst paths of every group in each scene
+foreach scene {signoff kit} report [list $out.rpt $out.kit.rpt] {
+  puts "$session: writing $report"
+  report_checks -scenes $scene -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 3 > $report
+  report_checks -scenes $scene -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {fanout capacitance slew} -digits 3 >> $report
+}
+
+# Judge the signoff scene alone
+puts "$session: kit Liberty [dict get $revisions kit], not judged: [summary $kit_values]"
+set summary "Liberty [dict get $revisions signoff], [summary $values]"
+if {[dict get $values "setup slack"] < 0 || [dict get $values "hold slack"] < 0} {
+  write_result FAIL [figures $values] [figures $kit_values]
   puts "FAIL $session: $summary"
   exit 1
 }
-write_result PASS $figures
+write_result PASS [figures $values] [figures $kit_values]
 puts "PASS $session: $summary"
