@@ -55,6 +55,9 @@ constraints                 ``LEVEL.func.sdc``,            each mode's constrain
                             ``LEVEL.mbist.sdc``
 IR maps                     ``ir/*.png``                   each level's drop and the block's combined
                                                            drop under the power-virus workload
+hot-spot record             ``ir/hot_spots.tsv``,          every hot spot that either level's ECO
+                            ``ir/hot_spots.rst``           found, with its drop before and after the
+                                                           ECO (see Supply and IR drop)
 ==========================  =============================  ============================================
 
 The top's netlists instantiate ``ssp_channel`` as a module, so you read the
@@ -91,16 +94,20 @@ top      func    fast    hold +0.083 ns      hold +0.083 ns
 top      shift   fast    hold +0.083 ns      hold +0.083 ns
 =======  ======  ======  ==================  ==================
 
-Note that the flow and the sign-off command read the standard-cell Liberty
-that the flow's platform carries, which is an earlier issue than the one in
-the kit's ``libs.ref``. The kit's issue is up to about 6% slower on small
-cells at the slow corner. Flat timing (``make flat-timing``) reads the kit's
-issue, and on r11 and r14 it gives a setup slack of +0.007 ns on the path
+Note that the flow and the sign-off command read revision 0.1.3 of the
+standard-cell Liberty, which the flow's platform carries in
+``$FLOW_HOME/platforms/ihp-sg13g2/lib``. The kit's own files in
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib`` are revision 0.1.4,
+which is up to about 6% slower on small cells at the slow corner. Flat timing
+(``make flat-timing``) judges every mode and corner with revision 0.1.3, as
+sign-off does, and times revision 0.1.4 in the same session as a second
+figure that it prints and summarizes but does not judge. On release 1.0's
+databases (run r18) the flat setup slack is +0.209 ns with revision 0.1.3,
+on the top's own worst path, and +0.007 ns with revision 0.1.4, on the path
 from ``u_readout.credit[0]`` to ``u_ctrl.descriptors_fetched[15]`` in each
-channel, against +0.291 ns in the channel's own run and +0.254 ns from the
-same flat session with the platform's Liberty. Time the block with the
-platform's issue to reproduce the sign-off figures, and allow for the
-difference if your flow reads the kit's.
+channel, against +0.291 ns in the channel's own run. Time the block with revision 0.1.3 to reproduce the
+sign-off figures, and allow for the difference if your flow reads revision
+0.1.4.
 
 Outline and pins
 ----------------
@@ -259,6 +266,41 @@ VSS    4.77 mV             ``u_channel0`` at (763.92, 1,110.93) µm: top
 These figures come from runs r11 and r14, with the channel at 56.55 mW. The
 top's drop at the copies' pins is 2.90 to 2.94 mV on VDD and 2.12 to 2.24 mV
 on VSS, and its own cells reach 3.08 mV and 2.86 mV at 1.25 times the power.
+
+Each level's ECO looks for hot spots on its routed database at 1.25 times
+the power that sign-off found there. The grid is cut into square tiles one
+TopMetal1 strap pitch wide, and a tile is a hot spot when its worst drop
+reaches a fifth of the level's share at that power and stands a twentieth of
+the share above the median of the tiles within two of it. The ECO then adds
+via stacks, a strap or room between clock buffers where it can, and the
+hand-off's hot-spot record gives every hot spot of both levels:
+
+==================  ==============================================================
+column              content
+==================  ==============================================================
+``level``           ``ssp_channel`` or ``ssp_top``
+``rail``            ``VDD`` or ``VSS``
+``x_um, y_um``      worst pin of the tile, in the level's own coordinates (µm)
+``cause``           as the ECO classed it: a rail that crosses its straps without
+                    via stacks, three or more clock buffers in the tile, or else
+                    the cell current between the straps
+``change``          what the ECO added or moved, or why it changed nothing
+``before_mv``       the tile's worst drop before the ECO at 1.25 times the power
+``after_mv``        the same tile's worst drop on the final database
+``supply_pin_um``   distance from the place to the nearest pin of the rail in the
+                    level's abstract, a chip tap at the top and a TopMetal1 strap
+                    in a channel
+``run``             the sign-off run named by ``HANDOFF_CHANNEL_RUN`` or
+                    ``HANDOFF_TOP_RUN``
+==================  ==============================================================
+
+The drops are each level's own, from its pins to its cells, and they are not
+added across the levels as ``make ir-combined`` does. The record is built
+from the files that each ECO writes (``eco_hot_spots.tsv`` in its results
+and ``eco_hot_spots.rpt`` in its reports), and ``make handoff`` stops when
+one is missing or a line does not match. ``make hot-spots-cases`` runs the
+script on the bad records in ``tests/cases/hot_spots_*.tsv``, each of which
+must fail it.
 
 Reset, memory BIST and scan
 ---------------------------

@@ -1,14 +1,16 @@
 # Hand-off views and the block's IR drop
 
 # Final databases and the sign-off runs that judged them
+# Release 1.1 hands over release 1.0's channel and the top of the clip
+# status ECO.
 HANDOFF_CHANNEL ?= $(call final,ssp_channel)
-HANDOFF_TOP ?= $(call final,ssp_top)
+HANDOFF_TOP ?= $(BUILD)/ssp_top/results/ihp-sg13g2/ssp_top/clip
 
 # The channel's abstract and timing views of its final database, which the
 # top's ECO and sign-off read
 HANDOFF_CHANNEL_VIEWS ?= $(BUILD)/ssp_channel/results/ihp-sg13g2/ssp_channel/views
 HANDOFF_SIGNOFF_CHANNEL ?= $(BUILD)/signoff/ssp_channel
-HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/ssp_top
+HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/ssp_top_clip
 HANDOFF_OUT ?= $(BUILD)/handoff
 HANDOFF_JOBS ?= 2
 
@@ -24,7 +26,7 @@ endif
 
 # The stage that builds the final databases first; set it empty to take
 # databases that stand elsewhere as they are
-HANDOFF_BUILD ?= ssp_top-eco
+HANDOFF_BUILD ?= ssp_top-clip
 
 handoff_db_ssp_channel = $(HANDOFF_CHANNEL)/6_final.odb
 handoff_db_ssp_top = $(HANDOFF_TOP)/6_final.odb
@@ -127,10 +129,31 @@ $(HANDOFF_OUT)/ir/block_ir.png: $(HANDOFF_OUT)/recorded.txt flow/check/ir_combin
 	@grep '^PASS\|^FAIL' $(HANDOFF_OUT)/logs/block_ir.log
 	@test -s $@
 
+# Hot-spot record of both levels' ECOs
+# Each level's ECO writes its hot spots with their drops before it, and its
+# report after the ECO gives the drops after it, both at the ECO's factor of
+# 1.25 times the power. Those files are prerequisites only where they exist,
+# so that a missing one reaches the script, which fails and names it.
+HANDOFF_CHANNEL_ECO_REPORTS ?= $(BUILD)/ssp_channel/reports/ihp-sg13g2/ssp_channel/eco
+HANDOFF_TOP_ECO_REPORTS ?= $(BUILD)/ssp_top/reports/ihp-sg13g2/ssp_top/clip
+hot_spot_factor = 1.25
+hot_spots = python3 -B flow/lib/hot_spots.py --factor $(hot_spot_factor)
+hot_spot_level = --level $(1) "$(2)" $(3)/eco_hot_spots.tsv $(4)/eco_hot_spots.rpt $(HANDOFF_OUT)/$(1)/$(1).lef
+hot_spot_inputs = $(wildcard $(HANDOFF_CHANNEL)/eco_hot_spots.tsv $(HANDOFF_CHANNEL_ECO_REPORTS)/eco_hot_spots.rpt \
+  $(HANDOFF_TOP)/eco_hot_spots.tsv $(HANDOFF_TOP_ECO_REPORTS)/eco_hot_spots.rpt)
+
+$(HANDOFF_OUT)/ir/hot_spots.tsv $(HANDOFF_OUT)/ir/hot_spots.rst &: $(HANDOFF_OUT)/recorded.txt flow/lib/hot_spots.py \
+  $(HANDOFF_OUT)/ssp_channel/ssp_channel.lef $(HANDOFF_OUT)/ssp_top/ssp_top.lef $(hot_spot_inputs)
+	@echo "== hot-spot record"
+	@rm -f $(HANDOFF_OUT)/ir/hot_spots.tsv $(HANDOFF_OUT)/ir/hot_spots.rst
+	@$(hot_spots) $(call hot_spot_level,ssp_channel,$(HANDOFF_CHANNEL_RUN),$(HANDOFF_CHANNEL),$(HANDOFF_CHANNEL_ECO_REPORTS)) \
+	  $(call hot_spot_level,ssp_top,$(HANDOFF_TOP_RUN),$(HANDOFF_TOP),$(HANDOFF_TOP_ECO_REPORTS)) \
+	  --tsv $(HANDOFF_OUT)/ir/hot_spots.tsv --rst $(HANDOFF_OUT)/ir/hot_spots.rst | tee $(HANDOFF_OUT)/logs/hot_spots.log
+
 handoff_views = \
   $(foreach level,ssp_channel ssp_top,$(addprefix $(HANDOFF_OUT)/$(level)/$(level),.gds .lef .v .pg.v \
     $(foreach corner,$(handoff_corners),_$(corner).lib _$(corner).spef) $(foreach mode,$(handoff_modes),.$(mode).sdc))) \
-  $(handoff_ir)
+  $(handoff_ir) $(HANDOFF_OUT)/ir/hot_spots.tsv $(HANDOFF_OUT)/ir/hot_spots.rst
 
 .PHONY: handoff handoff-views
 handoff: $(HANDOFF_BUILD)
@@ -200,3 +223,28 @@ ir-combined-cases-run: $(ir_cases)
 	done; \
 	if [ $$failed -ne 0 ]; then echo "FAIL combined IR cases: a bad input passed"; exit 1; fi; \
 	echo "PASS combined IR cases: $(words $^) bad inputs failed"
+
+# Bad hot-spot records, each of which must fail the script
+# A case stands in for the channel's record, and it is caught when the
+# script fails on the case file itself.
+hot_spot_cases = $(wildcard tests/cases/hot_spots_*.tsv)
+hot_spot_case_out = $(BUILD)/cases/hot_spots
+
+.PHONY: hot-spots-cases
+hot-spots-cases:
+	@mkdir -p $(hot_spot_case_out)
+	@if [ -z "$(hot_spot_cases)" ]; then echo "FAIL hot-spot cases: none in tests/cases"; exit 1; fi
+	@failed=0; \
+	for case in $(hot_spot_cases); do \
+	  name=$$(basename $$case .tsv); log=$(hot_spot_case_out)/$$name.log; \
+	  echo "bad input $$case"; \
+	  $(hot_spots) --level ssp_channel r00 $$case /dev/null /dev/null --tsv $(hot_spot_case_out)/$$name.out.tsv \
+	    > $$log 2>&1; status=$$?; first=$$(grep -m1 '^FAIL' $$log); \
+	  if [ $$status -ne 0 ] && [[ "$$first" == *"$$case"* ]]; then \
+	    echo "caught $$name: $$first"; \
+	  else \
+	    echo "NOT CAUGHT $$name (exit $$status), see $$log"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL hot-spot cases: a bad input passed"; exit 1; fi; \
+	echo "PASS hot-spot cases: $(words $(hot_spot_cases)) bad inputs failed"

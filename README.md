@@ -94,7 +94,7 @@ Other targets:
 | `make utilization`, `make ir-maps`, `make levels-cases` | utilization of both levels, per-rail IR maps into `runs/`, and the bad inputs of these scripts |
 | `make ir-combined`, `make ir-combined-cases` | the block's drop, the top's at each channel copy added to the channel's own, at 1.25 times the power, and its bad inputs |
 | `make equiv-mutants` | the proofs that four of the channel's surviving mutants change no output |
-| `make handoff HANDOFF_CHANNEL_RUN=rNN HANDOFF_TOP_RUN=rNN` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff`, from the files that the sign-off runs recorded |
+| `make handoff HANDOFF_CHANNEL_RUN=rNN HANDOFF_TOP_RUN=rNN`, `make hot-spots-cases` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels into `build/handoff`, from the files that the sign-off runs recorded, with the IR maps and the hot-spot record of both ECOs, and the bad inputs of the record's script |
 | `make ssp_channel-check` | floorplan and scan targets of the placed channel |
 | `make sizing` | channel cell counts at 3, 4 and 6 multipliers |
 | `make pictures` | the layout pictures in `runs/` |
