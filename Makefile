@@ -218,7 +218,7 @@ early = $(BUILD)/signoff/early
 
 .PHONY: ci ci-function ci-xcheck ci-layout
 ci:
-	$(MAKE) --no-print-directory -j4 --output-sync=target ci-function ci-xcheck ci-layout equiv-mutants
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci-function ci-clip ci-xcheck ci-layout equiv-mutants
 	@echo "ci: all checks passed"
 
 ci-function:
@@ -240,9 +240,10 @@ ci-layout: check-cases
 # Sign-off
 # Each level is built to GDS and judged in a folder of its own. The channel
 # is judged while the top is built, and the top's run follows, since it reads
-# the channel's run. The project's own scripts follow on the same results. A
-# level that the command leaves open still lets the scripts run, and the
-# target fails at the end.
+# the channel's run. Release 1.1's ECO is built on the top while release
+# 1.0's top is judged, and judged after it. The project's own scripts follow
+# on release 1.0's results and then on the ECO's. A level that the command
+# leaves open still lets the scripts run, and the target fails at the end.
 # Each run writes its figures to runs/signoff.csv, which the README's table
 # and a release run are checked against.
 SIGNOFF_RUN_JOBS ?= 8
@@ -259,18 +260,24 @@ signoff-ssp_top: ssp_top-eco
 	$(call signoff_level,ssp_top)
 
 signoff-scripts:
-	$(MAKE) --no-print-directory -k scan flat-timing clock-tree utilization ir-maps ir-combined
+	$(MAKE) --no-print-directory -k HANDOFF_TOP=$(call final,ssp_top) HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/ssp_top \
+	  scan flat-timing clock-tree utilization ir-maps ir-combined
 
 signoff:
 	-$(MAKE) --no-print-directory -j2 signoff-ssp_channel ssp_top-eco
-	-$(MAKE) --no-print-directory signoff-ssp_top
-	$(MAKE) --no-print-directory signoff-scripts
-	@for level in ssp_channel ssp_top; do \
-	  tail -1 $(BUILD)/signoff/$$level.log | grep -q "^SIGNOFF PASS" || { echo "$$level is not signed off"; exit 1; }; \
-	done
+	-$(MAKE) --no-print-directory -j2 signoff-ssp_top ssp_top-clip
+	-$(MAKE) --no-print-directory signoff-ssp_top_clip
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts-clip || status=1; \
+	for level in ssp_channel ssp_top ssp_top_clip; do \
+	  tail -1 $(BUILD)/signoff/$$level.log | grep -q "^SIGNOFF PASS" || { echo "$$level is not signed off"; status=1; }; \
+	done; \
+	exit $$status
 
 include flow/check/levels.mk
 include tests/scan/scan.mk
 include flow/handoff.mk
 include tests/equiv/equiv.mk
 include flow/eco.mk
+include eco/clip_status/clip.mk

@@ -22,8 +22,14 @@ set failures {}
 set results {}
 foreach {level folder} $levels {
   set databases [list $folder/3_place.odb]
-  if {[file exists $folder/6_final.odb]} {
-    lappend databases $folder/6_final.odb
+  set final $folder
+  if {$level eq "ssp_top" && [info exists ::env(TOP_FINAL)]} {
+    set final $::env(TOP_FINAL)
+  }
+  if {[file exists $final/6_final.odb]} {
+    lappend databases $final/6_final.odb
+  } elseif {$final ne $folder} {
+    stop "no final database in $final"
   }
   foreach database $databases {
     if {![file readable $database]} {
