@@ -12,7 +12,7 @@ $(clip_src)/patched: $(shell find rtl tb model -type f) $(clip_patches)
 	mkdir -p $(clip_src)
 	cp -r rtl tb model $(clip_src)/
 	for patch in $(clip_patches); do patch -s -p1 -d $(clip_src) < $$patch || exit 1; done
-	ls $(clip_src)/rtl/ssp_pkg.sv $(clip_src)/rtl/common/*.sv $(clip_src)/rtl/top/*.sv > $(clip_src)/top_files.txt
+	echo $(clip_src)/rtl/ssp_pkg.sv $(clip_src)/rtl/common/*.sv $(clip_src)/rtl/top/*.sv > $(clip_src)/top_files.txt
 	@touch $@
 
 .PHONY: clip-sources
