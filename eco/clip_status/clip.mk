@@ -7,7 +7,7 @@ clip = $(BUILD)/clip
 clip_src = $(clip)/src
 clip_patches = eco/clip_status/rtl.patch eco/clip_status/tb.patch
 
-$(clip_src)/patched: $(shell find rtl tb model -type f) $(clip_patches)
+$(clip_src)/patched: $(shell find rtl tb model -type f) $(clip_patches) eco/clip_status/clip.mk
 	rm -rf $(clip_src)
 	mkdir -p $(clip_src)
 	cp -r rtl tb model $(clip_src)/
