@@ -4,8 +4,12 @@ source [file join [file dirname [info script]] .. .. flow lib eco.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # Time the ECO's result against release 1.0
+# Slew is judged by the Liberty limits, as sign-off judges it. The flow's
+# 1 ns bound, which serves repair on estimates, leaves 251 pins of release
+# 1.0 over it.
 if {$::env(ECO_STEP) eq "timing"} {
   load_design 6_final.odb 6_final.sdc
+  set_max_transition 100 [current_design]
   set_propagated_clock [all_clocks]
   eco_read_spef $::env(RESULTS_DIR)/6_final.spef
   set failures [eco_compare_timing $::env(RESULTS_DIR)/eco_timing_before.txt]
@@ -22,6 +26,7 @@ if {$::env(ECO_STEP) eq "timing"} {
 load_design ../eco/6_final.odb ../eco/6_final.sdc
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+set_max_transition 100 [current_design]
 set_propagated_clock [all_clocks]
 eco_read_spef $::env(RESULTS_DIR)/../eco/6_final.spef
 set stream [open $::env(RESULTS_DIR)/eco_timing_before.txt w]
@@ -573,6 +578,25 @@ dict for {group cells} $new_cells {
   }
 }
 
+# Repair slew, capacitance and fanout of the new nets on estimates
+# The read enable of the new field alone has 18 loads.
+est::set_parasitics_src placement
+clip_hold
+if {[catch {repair_design -verbose} message]} {
+  puts "repair stopped: $message"
+}
+clip_release
+eco_legalize $snapshot
+dict for {group cells} $new_cells {
+  lassign [dict get $windows $group] x0 y0 x1 y1
+  foreach cell $cells {
+    set box [$cell getBBox]
+    if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+      clip_fail "[$cell getName] was legalized outside its window"
+    }
+  }
+}
+
 # Strap the hot spot that release 1.0's ECO left
 # Release 1.0's ECO adds a strap beside a hot spot only between two straps
 # of its rail. The spot at the strip's west end lies west of the first VDD
@@ -646,11 +670,11 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file $::env(REPORTS_DI
 # buffer the new ones.
 for {set round 1} {$round <= 3} {incr round} {
   eco_read_extracted $::env(RESULTS_DIR)
-  lassign [eco_timing_summary "round $round on the extracted wiring"] setup - hold
-  set nets [eco_signal_limit_nets]
-  if {[llength $nets] == 0 && $setup >= 0 && $hold >= 0} {
+  lassign [eco_timing_summary "round $round on the extracted wiring"] setup - hold - slew capacitance fanout
+  if {$slew + $capacitance + $fanout == 0 && $setup >= 0 && $hold >= 0} {
     break
   }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
   if {$round == 3} {
     puts "the extracted wiring still misses after two repairs"
     break
@@ -659,10 +683,8 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   est::set_parasitics_src placement
   clip_hold
-  foreach net $nets {
-    if {![[sta::sta_to_db_net $net] isDoNotTouch] && [catch {rsz::repair_net_cmd $net 0 50 50} message]} {
-      puts "repair of [get_full_name $net] stopped: $message"
-    }
+  if {[catch {repair_design -slew_margin 50 -cap_margin 50 -verbose} message]} {
+    puts "repair stopped: $message"
   }
   # A repair that reaches a held pin stops with an error, and the round goes
   # on with what it has done
@@ -689,7 +711,7 @@ for {set round 1} {$round <= 3} {incr round} {
 foreach net [concat $clock_leaves $reset_leaves] {
   set driver [$net getFirstOutput]
   puts "leaf [$net getName]: [clip_loads $net] loads"
-  report_net [get_nets [$net getName]]
+  report_net -digits 3 [$net getName]
   report_slews [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
 }
 foreach flop $core_flops {
