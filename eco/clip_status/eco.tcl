@@ -490,6 +490,46 @@ set net [clip_net clip_read_0_data]
 set cell [clip_cell register sg13g2_a21o_1 clip_read_0 [list A1 $read_clip A2 $flag B1 $version X $net]]
 $cell setLocation {*}[$flop getLocation]
 $data connect $net
+# Relieve the tapped nets over the fanout limit of 8
+# A tapped net that already had 8 loads (the write strobe's register) gets
+# a buffer beside its driver, in the register window, which takes the new
+# gates and one old load, the next register's scan input where there is one.
+set split 0
+foreach role [dict keys $taps] {
+  set net [clip_tap $role]
+  if {[clip_loads $net] <= 8} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set fresh {}
+  set old {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      continue
+    }
+    if {[dict exists $cell_group [$iterm getInst]]} {
+      lappend fresh $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+      set old [linsert $old 0 $iterm]
+    } else {
+      lappend old $iterm
+    }
+  }
+  set moved $fresh
+  if {[llength $old] + 1 > 8} {
+    lappend moved [lindex $old 0]
+  }
+  set output [clip_net clip_split_$split]
+  set buffer [clip_cell register sg13g2_buf_1 clip_split_$split [list A $net X $output]]
+  $buffer setLocation {*}[$driver getLocation]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts "[$net getName]: [llength $moved] loads moved behind [$buffer getName]"
+  incr split
+}
+
 set cell_count [expr {[llength [dict get $new_cells sum]] + [llength [dict get $new_cells core]] + [llength [dict get $new_cells register]]}]
 puts "created $cell_count cells ([llength $core_flops] registers) and [llength $new_nets] nets"
 
