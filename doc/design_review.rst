@@ -10,8 +10,10 @@ row names the testbench run or sign-off check that covers it. R14 to R18 come
 from a third review, of the channel floorplan and clock tree as revised after
 the first routing run (r06). R19 to R23 come from a fourth review, of the
 top's clock trunk, the top's grid from the chip's taps and the channel's
-revised floorplan. Their status is given in the fix column. A testbench run
-is selected with ``+test=NAME``.
+revised floorplan. Their status is given in the fix column. R24 to R36 come
+from a fifth review, of release 1.1's ``CLIP`` register and the ECO that adds
+it to release 1.0's routed top. A testbench run is selected with
+``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +265,129 @@ is selected with ``+test=NAME``.
      - minor
      - Fixed in the plan's table.
      - Synthesis counts of runs r03 and r04.
+   * - R24
+     - The crossing at both ``reg_clk`` phases. The clear comes from
+       ``reg_clk`` registers and lasts one ``reg_clk`` cycle, so core
+       registers see it at two edges and a plain sample would clear twice.
+       A clipped profile counted on the edge before, the same edge or the edge
+       after the clear, at either parity of the core edge, must leave one
+       count and bit 0 at 0, 1 and 1.
+     - serious
+     - The state lives in the core domain. ``clear_seen`` lets only the first
+       core edge of the clear act, and a count on the clear's edge sets the
+       flag again. Worked through in simulation at offsets of -5 to +5 core
+       edges at both parities: one clear, one count, bit 0 as required.
+     - The patched bench's ``axi`` run sweeps the profile end against the
+       clear by one core cycle at a time at both phases; ``equiv`` of the
+       ECO's sign-off run proves the gates equal to the RTL.
+   * - R25
+     - The clear that loses no count. Software reads ``CLIP``, a profile
+       clips, software clears bit 0: the flag is lost but the count must not
+       be.
+     - serious
+     - No write changes the count, and the interface specification tells
+       software to take differences of counts. Worked through: the count goes
+       from N to N+1 exactly, and bit 0 reads 0 only when the profile was
+       counted before the clear's edge.
+     - The patched bench's ``axi`` run: a clear while profiles clip, with the
+       count read before and after.
+   * - R26
+     - Each reset alone. A register reset in the middle of a clearing write,
+       a core reset while profiles clip, and an access in the first cycle
+       after each reset.
+     - minor
+     - The interface specification gives the outcome of each: a core reset
+       clears ``CLIP``, a register reset leaves it, a cut clearing write may
+       or may not have cleared bit 0, and a write during a core reset answers
+       ``OKAY`` without effect.
+     - The patched bench's ``core_reset`` and ``reg_reset`` runs.
+   * - R27
+     - The bench patch held only its title, so ``patch`` stopped and no test
+       read ``CLIP``; the unpatched bench also expects ``ID`` 0x5353_5001.
+     - serious
+     - Fixed: eco/clip_status/tb.patch adds the ``CLIP`` tests and the new
+       ``ID`` to a copy of the release 1.0 bench.
+     - ``make ci-clip`` runs the ECO configuration's bench, mutants and
+       coverage on the patched copy.
+   * - R28
+     - The ECO took the profile-start register's Q as the flag, but
+       synthesis builds a register that resets to 1 from a flop that holds
+       its complement. The ECO would have counted clipped beats (10 for a
+       profile with 10 clipped beats) instead of profiles.
+     - serious
+     - Fixed: the tap script reads each register's polarity from its reset
+       value, and the ECO inverts a complemented tap.
+     - ``equiv`` of the ECO's sign-off run, register by register against the
+       synthesized patched RTL.
+   * - R29
+     - Net and register names with brackets did not match the database's
+       escaped names, and the clock trace stopped at the delay cells of the
+       top's trunk, so the ECO would stop before any edit.
+     - serious
+     - Fixed in eco/clip_status/taps.py and eco.tcl. The trace passes
+       through buffers and delay cells and must end at the core clock's
+       multiplexer.
+     - The ECO stage's log (run r19).
+   * - R30
+     - The new registers beside the read data registers make the two
+       crossings a flop and one to three gates long, which misses hold by up
+       to 0.32 ns at the fast corner with the 0.35 ns between-clock
+       uncertainty.
+     - minor
+     - The core clock's leaves near the read data registers had too few free
+       loads anyway. The new registers sit where both the core clock's and
+       the core reset's leaves have room, near ``profile_sum``, so both
+       crossings are long, as release 1.0's register reads are.
+     - Hold in every mode of the ECO's sign-off run.
+   * - R31
+     - A tapped net with 10 loads gets an 11th against the Liberty fanout
+       limit of 8, on a net that the ECO must not buffer.
+     - minor
+     - Fixed: the tap script takes only nets with fewer than 8 loads, the
+       least loaded first, and fails when none computes the function.
+     - Fanout check of the ECO's sign-off run.
+   * - R32
+     - Release 1.0's scan patterns: the chains stay as they are, but the read
+       data registers now capture the new registers, which are off scan.
+     - minor
+     - The plan says that the shift test stands and capture patterns must
+       be generated again with the new registers as unknown.
+     - ``make scan`` on the ECO's netlist.
+   * - R33
+     - The ``CLIP`` timing was given from the adder's beat 255, which the
+       ports do not show; the count can lead ``PROFILE_COUNT`` by up to two
+       profiles; a write during a core reset had no stated outcome.
+     - minor
+     - Fixed in the interface specification.
+     - The patched bench's ``axi`` and ``core_reset`` runs.
+   * - R34
+     - The clock connection at a leaf. The ECO took the nearest leaf with a
+       free load at any distance, so a register could hang on a leaf far away
+       and arrive late, against a block skew of 0.756 ns in release 1.0.
+     - minor
+     - Fixed: each new register joins a leaf of the core clock, and its reset
+       a leaf of the core reset, found by tracing from the multiplexer and the
+       reset synchronizer, with fewer than 8 loads and a driver within 150 µm.
+       The ECO reports each leaf's loads and slew.
+     - The flat clock tree script on the ECO's database, and the slew and
+       fanout checks of its sign-off run.
+   * - R35
+     - The filled rows. Every row of release 1.0 is filled, so a new cell, a
+       repair buffer or an antenna diode has no free site unless fill is
+       removed where it goes.
+     - none found
+     - Fill is removed in three bounded windows (the saturation selects, the
+       new registers, and the read data registers with 5 µm around them),
+       each sized to three times its new cells' area, and refilled after
+       routing. A cell legalized outside its window stops the ECO.
+     - The ECO's log, and the frozen check of its sign-off run, whose
+       exceptions name only the new registers and the windows' fill.
+   * - R36
+     - The patch that duplicates no logic. Copying the cones of the new
+       registers from a resynthesis would copy the four 18-bit saturating
+       adders and the register decode.
+     - none found
+     - The ECO taps release 1.0's own saturation selects, address decodes
+       and registers, which a script finds by simulating the final netlist
+       against each function. It adds 20 registers and 64 gates.
+     - ``equiv`` of the ECO's sign-off run.

@@ -35,6 +35,8 @@ r15    top, clean make             sign-off     +0.25     0.00      +0.08     0 
 r16    top ECO, channel diodes     sign-off     +0.30     0.00      +0.08     0         0      534,000
 r17    channel, release            sign-off     +0.29     0.00      +0.05     0         0      607,000
 r17    top, release                sign-off     +0.21     0.00      +0.08     0         0      534,000
+r18    channel, release 1.0 again  sign-off     +0.29     0.00      +0.05     0         0      607,000
+r18    top, release 1.0 again      sign-off     +0.21     0.00      +0.08     0         0      534,000
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 - `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.
@@ -68,3 +70,5 @@ r17    top, release                sign-off     +0.21     0.00      +0.08     0 
   GDS, and a trial of the top's ECO with diodes at the channels.
 - `r17 <r17_release.rst>`_, release 1.0: ``make signoff`` from a clean
   checkout of ``747ac5e`` and ``signoff run --release``, both levels pass.
+- `r18 <r18_rebuild.rst>`_, release 1.0 rebuilt by ``make signoff`` from a
+  clean checkout on a new machine: the same final databases as r17.

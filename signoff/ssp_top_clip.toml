@@ -21,6 +21,42 @@ synth = "build/ssp_top/results/ihp-sg13g2/ssp_top/clip/1_2_yosys.v"
 odb = "build/ssp_top/results/ihp-sg13g2/ssp_top/clip/6_final.odb"
 gds = "build/ssp_top/results/ihp-sg13g2/ssp_top/clip/6_final.gds"
 
+# Release 1.0's top, frozen
+# The ECO adds cells only where it removed fill, in three windows, and
+# refills the rest of each window; the check leaves fill aside. The new
+# registers join leaves of the core clock's tree. No release 1.0 cell moves,
+# changes size or leaves, and the pins and the outline stay as they are.
+[frozen]
+start = "build/ssp_top/results/ihp-sg13g2/ssp_top/eco/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_clip_status.*"]
+reason = "u_clip_status.* are the ECO's 20 new registers, which join the core clock's leaves as sinks"
+
+# The ECO's own targets, fill apart
+# The patch is 85 cells (20 registers, 64 gates and one buffer for the write
+# strobe's fanout). Repair on the extracted wiring and antenna repair added
+# 25 buffers and diodes in run r19. The router reroutes the changed nets and
+# the neighbours that it rips up around them, 517 nets in r19.
+[[goal]]
+figure = "cells_added"
+max = 110
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 520
+
 # Modes
 [[mode]]
 name = "func"
