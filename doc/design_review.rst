@@ -389,5 +389,5 @@ it to release 1.0's routed top. A testbench run is selected with
      - none found
      - The ECO taps release 1.0's own saturation selects, address decodes
        and registers, which a script finds by simulating the final netlist
-       against each function. It adds 20 registers and 64 gates.
+       against each function. It adds 20 registers and 65 gates.
      - ``equiv`` of the ECO's sign-off run.

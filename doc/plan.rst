@@ -795,7 +795,10 @@ No multicycle path or exception is added. Both crossings are ordinary
 synchronous paths between the two clocks, timed as the other register reads
 are.
 
-The ECO adds 20 registers and 63 gates. Synthesis of the patched sources
+The ECO adds 20 registers and 65 gates, one of them an inverter for the
+profile-start register, which synthesis keeps as its complement, and one a
+buffer that keeps the write strobe's register within its fanout limit.
+Synthesis of the patched sources
 gives 59 cells more than release 1.0's netlist, but maps some 600 gates of
 the register file and the adder differently, so it cannot serve as the
 patch. The ECO taps release 1.0's nets

@@ -37,6 +37,7 @@ r17    channel, release            sign-off     +0.29     0.00      +0.05     0 
 r17    top, release                sign-off     +0.21     0.00      +0.08     0         0      534,000
 r18    channel, release 1.0 again  sign-off     +0.29     0.00      +0.05     0         0      607,000
 r18    top, release 1.0 again      sign-off     +0.21     0.00      +0.08     0         0      534,000
+r19    top, clip status ECO        sign-off     +0.19     0.00      +0.02     0         0      536,000
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 - `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.
@@ -72,3 +73,5 @@ r18    top, release 1.0 again      sign-off     +0.21     0.00      +0.08     0 
   checkout of ``747ac5e`` and ``signoff run --release``, both levels pass.
 - `r18 <r18_rebuild.rst>`_, release 1.0 rebuilt by ``make signoff`` from a
   clean checkout on a new machine: the same final databases as r17.
+- `r19 <r19_clip_eco.rst>`_, release 1.1: the clip status ECO on release
+  1.0's top, its sign-off and the project's scripts, all passing.

@@ -35,3 +35,22 @@ ssp_top,setup_slack_ns,0.208679
 ssp_top,synth_cells,10717
 ssp_top,timed_endpoints,30096
 ssp_top,wire_length_um,3.44856e+06
+ssp_top_clip,bench_interp_multipliers,3
+ssp_top_clip,bench_pulse_cycles,772
+ssp_top_clip,bench_steady_end_ns,133124
+ssp_top_clip,bench_steady_start_ns,65991
+ssp_top_clip,cell_area_um2,535885
+ssp_top_clip,core_area_um2,1.08904e+07
+ssp_top_clip,die_area_um2,1.10226e+07
+ssp_top_clip,excepted_endpoints,84
+ssp_top_clip,exceptions,11
+ssp_top_clip,hold_slack_ns,0.017022
+ssp_top_clip,max_delays_ns,8.695
+ssp_top_clip,period_ns,8.695
+ssp_top_clip,power_mw,253.592
+ssp_top_clip,prf_khz,148.964
+ssp_top_clip,pulse_cycle_margin,24
+ssp_top_clip,setup_slack_ns,0.190068
+ssp_top_clip,synth_cells,10776
+ssp_top_clip,timed_endpoints,30196
+ssp_top_clip,wire_length_um,3.48627e+06
