@@ -12,16 +12,25 @@ notes.
 
 Every figure on this page names the run that made it. Release 1.0 is run
 r17, ``make signoff`` on a clean checkout of ``747ac5e``, in which both levels
-pass, and the hand-off views were built from it. The channel's final
+pass, and its hand-off views were built from it. The channel's final
 database of r17 is the same file as that of r11 and r15, so the channel's
 figures of r11 stand. Figures marked r14 come from the top before r17, whose
 ECO then read the channel's earlier views.
+
+Release 1.1 (run r19) is release 1.0's channel with release 1.0's top patched
+by the clip status ECO, which adds the ``CLIP`` register. Its pins, outline,
+placement and clock tree are release 1.0's, apart from the 20 new registers
+on existing clock leaves, so the floorplan, pin and supply figures below hold
+for both releases. Its top timing changes slightly: setup +0.190 ns and hold
++0.017 ns at sign-off, insertion 4.223 ns and block skew 0.758 ns flat at the
+slow corner. ``make handoff`` now builds release 1.1's views, and they were
+not built in r19.
 
 
 Views
 -----
 
-``make handoff HANDOFF_CHANNEL_RUN=r17 HANDOFF_TOP_RUN=r17`` writes the views
+``make handoff HANDOFF_CHANNEL_RUN=r18 HANDOFF_TOP_RUN=r19`` writes the views
 of both levels into ``build/handoff/``, one folder a level, and lists them
 with their checksums in ``SHA256SUMS``. The run names go on the IR maps. It
 takes the routed databases of the final stage and the outputs of each level's
