@@ -19,7 +19,8 @@ constraints and flow stay as they are, the RTL and bench change is a patch
 in `eco/clip_status`, and a scripted stage adds 20 registers and 65 gates to
 release 1.0's final top database. The channel is release 1.0's.
 
-Release 1.1 is **signed off** (run r19): `signoff run` of the ECO's own
+Release 1.1 is tag `v1.1` (commit `dcfeb10`) and is **signed off** (run
+r19): `signoff run` of the ECO's own
 configuration, `signoff/ssp_top_clip.toml`, gives SIGNOFF PASS with its
 frozen check, which shows release 1.0's pins, pin order, outline, placement
 and clock tree unchanged apart from the 20 new clock sinks. Release 1.0's
