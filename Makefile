@@ -218,7 +218,7 @@ early = $(BUILD)/signoff/early
 
 .PHONY: ci ci-function ci-xcheck ci-layout
 ci:
-	$(MAKE) --no-print-directory -j4 --output-sync=target ci-function ci-clip ci-xcheck ci-layout equiv-mutants
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci-function ci-xcheck ci-layout equiv-mutants
 	@echo "ci: all checks passed"
 
 ci-function:
@@ -240,9 +240,7 @@ ci-layout: check-cases
 # Sign-off
 # Each level is built to GDS and judged in a folder of its own. The channel
 # is judged while the top is built, and the top's run follows, since it reads
-# the channel's run. Release 1.1's ECO is built on the top while release
-# 1.0's top is judged, and judged after it. The project's own scripts follow
-# on release 1.0's results and then on the ECO's. A level that the command
+# the channel's run. The project's own scripts follow. A level that the command
 # leaves open still lets the scripts run, and the target fails at the end.
 # Each run writes its figures to runs/signoff.csv, which the README's table
 # and a release run are checked against.
@@ -260,17 +258,14 @@ signoff-ssp_top: ssp_top-eco
 	$(call signoff_level,ssp_top)
 
 signoff-scripts:
-	$(MAKE) --no-print-directory -k HANDOFF_TOP=$(call final,ssp_top) HANDOFF_SIGNOFF_TOP=$(BUILD)/signoff/ssp_top \
-	  scan flat-timing clock-tree utilization ir-maps ir-combined
+	$(MAKE) --no-print-directory -k scan flat-timing clock-tree utilization ir-maps ir-combined
 
 signoff:
 	-$(MAKE) --no-print-directory -j2 signoff-ssp_channel ssp_top-eco
-	-$(MAKE) --no-print-directory -j2 signoff-ssp_top ssp_top-clip
-	-$(MAKE) --no-print-directory signoff-ssp_top_clip
+	-$(MAKE) --no-print-directory signoff-ssp_top
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts-clip || status=1; \
-	for level in ssp_channel ssp_top ssp_top_clip; do \
+	for level in ssp_channel ssp_top; do \
 	  tail -1 $(BUILD)/signoff/$$level.log | grep -q "^SIGNOFF PASS" || { echo "$$level is not signed off"; status=1; }; \
 	done; \
 	exit $$status
@@ -280,4 +275,3 @@ include tests/scan/scan.mk
 include flow/handoff.mk
 include tests/equiv/equiv.mk
 include flow/eco.mk
-include eco/clip_status/clip.mk

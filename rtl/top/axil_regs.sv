@@ -30,6 +30,9 @@ module axil_regs (
   input  logic              mbist_done,
   input  logic              mbist_fail,
   input  logic [31:0]       profile_count,
+  input  logic              clip_flag,
+  input  logic [15:0]       clip_count,
+  output logic              clip_clear,
   output logic [3:0][15:0]  carrier_step,
 
   output logic              weight_request,
@@ -41,7 +44,7 @@ module axil_regs (
   input  logic [31:0]       weight_read_data
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h5353_5001;
+  localparam logic [31:0] IDENTIFIER = 32'h5353_5002;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -91,11 +94,15 @@ module axil_regs (
   assign carrier_write = (state == EXECUTE) & write & (address[11:4] == 8'h01);
   assign responded     = (s_axil_bvalid & s_axil_bready) | (s_axil_rvalid & s_axil_rready);
 
+  // Clear the clip flag for one reg_clk cycle
+  assign clip_clear = (state == EXECUTE) & write & (address == 10'h003) & write_strobe[0] & write_data[0];
+
   always_comb begin
     case ({address, 2'b00})
       12'h000: register_read = IDENTIFIER;
       12'h004: register_read = {29'd0, mbist_fail, mbist_done, core_ready};
       12'h008: register_read = profile_count;
+      12'h00C: register_read = {clip_count, 15'd0, clip_flag};
       12'h010: register_read = {16'd0, carrier_step[0]};
       12'h014: register_read = {16'd0, carrier_step[1]};
       12'h018: register_read = {16'd0, carrier_step[2]};

@@ -13,7 +13,9 @@ module profile_sum (
   input  logic              space,
   output logic              allocate,
   output logic              sum_valid,
-  output logic [63:0]       sum_data
+  output logic [63:0]       sum_data,
+  output logic              sum_last,
+  output logic              sum_clipped
 );
 
   logic [3:0]        beat_valid;
@@ -21,6 +23,7 @@ module profile_sum (
   logic [3:0]        beat_last;
   logic              first;
   logic              pop;
+  logic [3:0]        lane_clipped;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_slice
     register_slice #(
@@ -53,6 +56,9 @@ module profile_sum (
     end
   end
 
+  // Mark the summed beat that ends a profile
+  assign sum_last = sum_valid & first;
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
 
     logic signed [16:0] pair_low;
@@ -70,7 +76,10 @@ module profile_sum (
     assign sum_data[16 * lane +: 16] = (total > 18'sd32767)  ? 16'sh7fff
                                      : (total < -18'sd32768) ? 16'sh8000
                                      : total[15:0];
+    assign lane_clipped[lane] = (total > 18'sd32767) | (total < -18'sd32768);
 
   end
+
+  assign sum_clipped = |lane_clipped;
 
 endmodule

@@ -97,6 +97,11 @@ module ssp_top (
   logic [63:0]      read_data;
   logic             read_last;
   logic [31:0]      profile_count;
+  logic             sum_last;
+  logic             sum_clipped;
+  logic             clip_flag;
+  logic [15:0]      clip_count;
+  logic             clip_clear;
 
   logic             bist_enable;
   logic             bist_read;
@@ -268,6 +273,9 @@ module ssp_top (
     .mbist_done        (mbist_done),
     .mbist_fail        (mbist_fail),
     .profile_count     (profile_count),
+    .clip_flag         (clip_flag),
+    .clip_count        (clip_count),
+    .clip_clear        (clip_clear),
     .carrier_step      (carrier_step),
     .weight_request    (weight_request),
     .weight_write      (weight_write),
@@ -355,7 +363,20 @@ module ssp_top (
     .space      (space),
     .allocate   (allocate),
     .sum_valid  (sum_valid),
-    .sum_data   (sum_data)
+    .sum_data   (sum_data),
+    .sum_last   (sum_last),
+    .sum_clipped(sum_clipped)
+  );
+
+  clip_status u_clip_status (
+    .clk        (core_clock),
+    .rst_n      (core_reset_n),
+    .sum_valid  (sum_valid),
+    .sum_last   (sum_last),
+    .sum_clipped(sum_clipped),
+    .clear      (clip_clear),
+    .clipped    (clip_flag),
+    .count      (clip_count)
   );
 
   pingpong u_pingpong (

@@ -1,167 +1,0 @@
-# Top level sign-off, release 1.1
-
-include = "signoff/ssp_top.limits.toml"
-design = "designs/ssp_top_clip.json"
-
-# The register clock is the core clock divided by two, with aligned rising edges
-related_clocks = [["core_clk", "reg_clk"]]
-
-# The four hardened channels make every tool run longer
-patience = 4
-
-# Channel views and databases
-# The channel is release 1.0's, timed by the views of its final database. The
-# top is release 1.0's final database with the clip status ECO, whose
-# netlist is synthesized from the patched sources.
-[vars]
-channel = "build/ssp_channel/results/ihp-sg13g2/ssp_channel/views"
-
-[files]
-synth = "build/ssp_top/results/ihp-sg13g2/ssp_top/clip/1_2_yosys.v"
-odb = "build/ssp_top/results/ihp-sg13g2/ssp_top/clip/6_final.odb"
-gds = "build/ssp_top/results/ihp-sg13g2/ssp_top/clip/6_final.gds"
-
-# Release 1.0's top, frozen
-# The ECO adds cells only where it removed fill, in three windows, and
-# refills the rest of each window; the check leaves fill aside. The new
-# registers join leaves of the core clock's tree. No release 1.0 cell moves,
-# changes size or leaves, and the pins and the outline stay as they are.
-[frozen]
-start = "build/ssp_top/results/ihp-sg13g2/ssp_top/eco/6_final.odb"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_clip_status.*"]
-reason = "u_clip_status.* are the ECO's 20 new registers, which join the core clock's leaves as sinks"
-
-# The ECO's own targets, fill apart
-# The patch is 85 cells (20 registers, 64 gates and one buffer for the write
-# strobe's fanout). Repair on the extracted wiring and antenna repair added
-# 25 buffers and diodes in run r19. The router reroutes the changed nets and
-# the neighbours that it rips up around them, 517 nets in r19.
-[[goal]]
-figure = "cells_added"
-max = 110
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 520
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/ssp_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ssp_top.shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/ssp_top.mbist.sdc"]
-
-# Drivers and loads at every pin
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-# Scan pins carry no data outside shift mode, so they get a nominal budget there
-[[timing.port]]
-name = "scan_*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
-
-[[timing.port]]
-name = "mbist_*"
-modes = ["func", "mbist"]
-output_ns = [0.0, 4.35]
-
-# The tester drives and strobes every pin 10 ns from the scan clock
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# Weight table and ping-pong buffers
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# Center and bin banks inside the channels
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Hardened channel
-[[macro]]
-name = "ssp_channel"
-lef = "$channel/ssp_channel.lef"
-gds = "build/ssp_channel/results/ihp-sg13g2/ssp_channel/eco/6_final.gds"
-lib = { slow = "$channel/ssp_channel_slow.lib", typical = "$channel/ssp_channel_typ.lib", fast = "$channel/ssp_channel_fast.lib" }
-
-# Asynchronous inputs
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "mbist_en"]
-to = ["u_channel*"]
-reason = "raw pins into the hardened channels, each of which synchronizes them itself and passes its own crossings check"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["func", "mbist"]
-reason = "outside pins, each sampled by the reset synchronizer of its own domain, and core_rst_n also by every channel's own; shift mode holds both inactive"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["mbist_en"]
-reason = "outside pin, sampled by the top's own two-stage synchronizer and by every channel's"
-
-# AXI4-Lite port
-[[allow]]
-what = "constant_output"
-names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
-reason = "the port answers only OKAY (00) or SLVERR (10), so the low response bit is always 0"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
-reason = "every register is a whole 32-bit word, so the byte address bits are not decoded"
-
-# Scan
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lock-up latches where a scan chain passes from the core clock's tree to the register clock's, inserted by the flow's stitching"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the flow replaces the registers by scan flops before the power grid and stitches the top's chains after placement"
-
-# Power from the chip's taps
-# The five VDD and five VSS taps on TopMetal2, at x = W(2i+1)/10 and mid-height, are the grid's only block pins,
-# so the drop is fed from them and follows the outline without coordinates here.
-[power]
-workload = "test=workload"
-from_ns = "steady_start_ns"
-to_ns = "steady_end_ns"
-
-# The kit's main rules, as a release of this size runs them; the extra rules would triple the run
-[decks]
-extra_rules = false
