@@ -9,6 +9,11 @@ BUILD := $(CURDIR)/build
 export FLOW_HOME PDK_ROOT
 export TMPDIR := /tmp
 
+# Speed grade
+# The constraints read the core period (ns) from the environment. Sign-off
+# sets it for each configuration, 8.0 at 125 MHz and 8.695 at 115 MHz.
+export PERIOD ?= 8.0
+
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := ssp_top-place
@@ -61,7 +66,7 @@ ssp_top_final = flow/lib/names.tcl
 define stage
 $(BUILD)/$(1)/stamps/$(2).sha: FORCE | $(3)
 	@mkdir -p $$(@D)
-	@new=$$@.$$$$$$$$; sha256sum $$(sort $$($(1)_$(2))) > $$$$new; \
+	@new=$$@.$$$$$$$$; { sha256sum $$(sort $$($(1)_$(2))); echo "PERIOD $(PERIOD)"; } > $$$$new; \
 	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 
 $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).sha $(3)
@@ -212,7 +217,8 @@ runs/%_final.png: $(BUILD)/%/stamps/eco.done flow/lib/picture.tcl
 
 # Continuous integration
 # The function checks and the channel's flow run side by side, each with its
-# own output folder, since a sign-off run empties its folder first.
+# own output folder, since a sign-off run empties its folder first. CI judges
+# the 125 MHz grade.
 SIGNOFF_JOBS ?= 6
 early = $(BUILD)/signoff/early
 
@@ -222,9 +228,9 @@ ci:
 	@echo "ci: all checks passed"
 
 ci-function:
-	signoff run signoff/ssp_channel.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	signoff run signoff/ssp_channel_125.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/function_channel
-	signoff run signoff/ssp_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	signoff run signoff/ssp_top_125.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/function
 
 ci-xcheck:
@@ -232,30 +238,36 @@ ci-xcheck:
 
 ci-layout: check-cases
 	$(MAKE) --no-print-directory CHANNEL_VIEW_STAGE=place ssp_top-synth
-	signoff run signoff/ssp_channel.toml --early $(call results,ssp_channel)/3_place.odb \
+	signoff run signoff/ssp_channel_125.toml --early $(call results,ssp_channel)/3_place.odb \
 	  --out $(early)/ssp_channel
-	signoff run signoff/ssp_top.toml --early $(call results,ssp_top)/1_2_yosys.v \
+	signoff run signoff/ssp_top_125.toml --early $(call results,ssp_top)/1_2_yosys.v \
 	  -D channel=$(call results,ssp_channel) --out $(early)/ssp_top
 
 # Sign-off
-# Each level is built to GDS and judged in a folder of its own. The channel
-# is judged while the top is built, and the top's run follows, since it reads
-# the channel's run. The project's own scripts follow. A level that the command
-# leaves open still lets the scripts run, and the target fails at the end.
-# Each run writes its figures to runs/signoff.csv, which the README's table
-# and a release run are checked against.
+# Each level is built to GDS and judged in folders of its own, at 125 MHz and
+# at 115 MHz on the same final databases. The channel is judged while the top
+# is built, and the top's runs follow, since they read the channel's views.
+# The project's own scripts follow. A level that the command leaves open
+# still lets the scripts run, and the target fails at the end. Each run
+# writes its figures to runs/signoff.csv, which the README's table and a
+# release run are checked against.
 SIGNOFF_RUN_JOBS ?= 8
-signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_RUN_JOBS) --record --out $(BUILD)/signoff/$(1) \
+signoff_level = signoff run signoff/$(1).toml -j $(2) --record --out $(BUILD)/signoff/$(1) \
   2>&1 | tee $(BUILD)/signoff/$(1).log
+signoff_configs = ssp_channel_125 ssp_channel ssp_top_125 ssp_top
 
 .PHONY: signoff signoff-ssp_channel signoff-ssp_top signoff-scripts
 signoff-ssp_channel: ssp_channel-eco
 	@mkdir -p $(BUILD)/signoff
-	$(call signoff_level,ssp_channel)
+	$(call signoff_level,ssp_channel_125,$(SIGNOFF_RUN_JOBS))
+	$(call signoff_level,ssp_channel,$(SIGNOFF_RUN_JOBS))
 
+# The top's two runs go side by side, each on half the threads
 signoff-ssp_top: ssp_top-eco
 	@mkdir -p $(BUILD)/signoff
-	$(call signoff_level,ssp_top)
+	$(call signoff_level,ssp_top_125,4) & \
+	$(call signoff_level,ssp_top,4) & \
+	wait
 
 signoff-scripts:
 	$(MAKE) --no-print-directory -k scan flat-timing clock-tree utilization ir-maps ir-combined
@@ -265,8 +277,8 @@ signoff:
 	-$(MAKE) --no-print-directory signoff-ssp_top
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	for level in ssp_channel ssp_top; do \
-	  tail -1 $(BUILD)/signoff/$$level.log | grep -q "^SIGNOFF PASS" || { echo "$$level is not signed off"; status=1; }; \
+	for config in $(signoff_configs); do \
+	  tail -1 $(BUILD)/signoff/$$config.log | grep -q "^SIGNOFF PASS" || { echo "$$config is not signed off"; status=1; }; \
 	done; \
 	exit $$status
 

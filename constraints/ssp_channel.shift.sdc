@@ -26,5 +26,5 @@ set_output_delay {*}$scan_outside -min 0.0 $data_outputs
 # BIST request
 # The pin is asynchronous and feeds only its synchronizer, so it keeps the bound of the functional mode and no
 # hold check.
-set_max_delay -ignore_clock_latency [expr {0.6 * 8.695}] -from [get_ports mbist_en]
+set_max_delay -ignore_clock_latency [expr {$::env(PERIOD) - 5.5}] -from [get_ports mbist_en]
 set_false_path -hold -from [get_ports mbist_en]

@@ -1,16 +1,14 @@
 # Hand-off views and the block's IR drop
 
-# Final databases and the sign-off runs that judged them
-# Release 1.1 hands over release 1.0's channel and the top of the clip
-# status ECO.
+# Final databases and the sign-off runs that judged them at 125 MHz
 HANDOFF_CHANNEL ?= $(call final,ssp_channel)
-HANDOFF_TOP ?= $(BUILD)/ssp_top/results/ihp-sg13g2/ssp_top/clip
+HANDOFF_TOP ?= $(call final,ssp_top)
 
 # The channel's abstract and timing views of its final database, which the
 # top's ECO and sign-off read
 HANDOFF_CHANNEL_VIEWS ?= $(BUILD)/ssp_channel/results/ihp-sg13g2/ssp_channel/views
-HANDOFF_SIGNOFF_CHANNEL ?= $(BUILD)/signoff/ssp_channel
-HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/ssp_top_clip
+HANDOFF_SIGNOFF_CHANNEL ?= $(BUILD)/signoff/ssp_channel_125
+HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/ssp_top_125
 HANDOFF_OUT ?= $(BUILD)/handoff
 HANDOFF_JOBS ?= 2
 
@@ -26,7 +24,7 @@ endif
 
 # The stage that builds the final databases first; set it empty to take
 # databases that stand elsewhere as they are
-HANDOFF_BUILD ?= ssp_top-clip
+HANDOFF_BUILD ?= ssp_top-eco
 
 handoff_db_ssp_channel = $(HANDOFF_CHANNEL)/6_final.odb
 handoff_db_ssp_top = $(HANDOFF_TOP)/6_final.odb
@@ -135,7 +133,7 @@ $(HANDOFF_OUT)/ir/block_ir.png: $(HANDOFF_OUT)/recorded.txt flow/check/ir_combin
 # 1.25 times the power. Those files are prerequisites only where they exist,
 # so that a missing one reaches the script, which fails and names it.
 HANDOFF_CHANNEL_ECO_REPORTS ?= $(BUILD)/ssp_channel/reports/ihp-sg13g2/ssp_channel/eco
-HANDOFF_TOP_ECO_REPORTS ?= $(BUILD)/ssp_top/reports/ihp-sg13g2/ssp_top/clip
+HANDOFF_TOP_ECO_REPORTS ?= $(BUILD)/ssp_top/reports/ihp-sg13g2/ssp_top/eco
 hot_spot_factor = 1.25
 hot_spots = python3 -B flow/lib/hot_spots.py --factor $(hot_spot_factor)
 hot_spot_level = --level $(1) "$(2)" $(3)/eco_hot_spots.tsv $(4)/eco_hot_spots.rpt $(HANDOFF_OUT)/$(1)/$(1).lef

@@ -2,8 +2,8 @@
 
 # Sign-off output folders
 # Each holds layout/final.v and parasitics/CORNER.spef of its level.
-FLAT_TOP ?= $(BUILD)/signoff/ssp_top
-FLAT_CHANNEL ?= $(BUILD)/signoff/ssp_channel
+FLAT_TOP ?= $(BUILD)/signoff/ssp_top_125
+FLAT_CHANNEL ?= $(BUILD)/signoff/ssp_channel_125
 FLAT_THREADS ?= 2
 flat = $(BUILD)/flat
 flat_modes = func shift mbist

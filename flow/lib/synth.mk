@@ -24,4 +24,4 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8695
+export ABC_CLOCK_PERIOD_IN_PS = $(shell awk 'BEGIN { printf "%d", $(PERIOD) * 1000 }')

@@ -1,0 +1,25 @@
+# Top level sign-off at 125 MHz, with the kit's extra DRC rules
+
+name = "ssp_top_125_extra"
+include = ["signoff/ssp_top_125.limits.toml", "signoff/ssp_top.common.toml"]
+design = "designs/ssp_top_125.json"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ssp_top.func.sdc"]
+vars = { PERIOD = "8.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ssp_top.shift.sdc"]
+vars = { PERIOD = "8.0" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ssp_top.mbist.sdc"]
+vars = { PERIOD = "8.0" }
+
+# The kit's extra rules, run once on a release outside CI
+[decks]
+extra_rules = true
