@@ -37,13 +37,13 @@ orfs_route = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Stage inputs
 rtl_common = rtl/ssp_pkg.sv $(wildcard rtl/common/*.sv)
 floorplan_common = flow/lib/pnr.mk $(addprefix flow/lib/,tracks.tcl fastroute.tcl rows.tcl scan.tcl supply.tcl rc.tcl)
-place_common = $(addprefix flow/lib/,stitch.tcl repair.tcl connect.tcl)
+place_common = $(addprefix flow/lib/,stitch.tcl repair.tcl chains.tcl connect.tcl)
 
 ssp_channel_synth = $(rtl_common) $(wildcard rtl/channel/*.sv) flow/lib/synth.mk flow/ssp_channel/config.mk \
   $(addprefix constraints/ssp_channel.,flow.sdc func.sdc common.sdc)
 ssp_channel_floorplan = $(floorplan_common) $(addprefix flow/ssp_channel/,floorplan.mk floorplan.tcl pdn.tcl)
 ssp_channel_place = $(place_common) $(wildcard $(addprefix flow/ssp_channel/,pins.tcl place.tcl))
-ssp_channel_cts = flow/lib/cts.tcl
+ssp_channel_cts = flow/lib/cts.tcl flow/lib/chains.tcl
 ssp_channel_grt =
 ssp_channel_route =
 ssp_channel_final =
@@ -54,7 +54,7 @@ ssp_top_synth = $(rtl_common) $(wildcard rtl/top/*.sv) flow/lib/synth.mk flow/ss
   $(addprefix constraints/ssp_top.,flow.sdc func.sdc common.sdc) $(channel_views)
 ssp_top_floorplan = $(floorplan_common) $(addprefix flow/ssp_top/,floorplan.mk outline.tcl floorplan.tcl pdn.tcl taps.tcl)
 ssp_top_place = $(place_common) flow/lib/resize.tcl $(wildcard $(addprefix flow/ssp_top/,pins.tcl place.tcl))
-ssp_top_cts = flow/lib/cts.tcl flow/ssp_top/clock.tcl flow/ssp_top/trunk.tcl
+ssp_top_cts = flow/lib/cts.tcl flow/lib/chains.tcl flow/ssp_top/clock.tcl flow/ssp_top/trunk.tcl
 ssp_top_grt = flow/ssp_top/global_route.tcl flow/ssp_top/antenna.tcl
 ssp_top_route =
 ssp_top_final = flow/lib/names.tcl
@@ -167,6 +167,11 @@ run_script = $(call orfs,$(1)) RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(bas
 .PHONY: %-timing
 %-timing: %-place
 	$(call run_script,$*,flow/lib/timing.tcl)
+
+# Placed timing by unit, with the slack histogram
+.PHONY: %-trial
+%-trial: %-place
+	$(call run_script,$*,flow/lib/trial.tcl)
 
 # Floorplan and scan targets
 .PHONY: ssp_channel-check

@@ -72,6 +72,14 @@ if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
 }
 
 # Repair setup, then hold at both corners with the flow's margin
-repair_timing_helper
+repair_timing_helper -setup
+
+# Undo buffer chains, then size without new buffers
+source [file join [file dirname [info script]] chains.tcl]
+if {[remove_buffer_chains 4] > 0} {
+  estimate_parasitics -placement
+  repair_timing_helper -setup -skip_buffering
+}
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

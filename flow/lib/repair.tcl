@@ -66,3 +66,10 @@ share_ties sg13g2_tielo L_LO
 # sized gates rather than the fanout trees of buf_1 that repair_design builds
 estimate_parasitics -placement
 repair_timing_helper -setup -skip_last_gasp
+
+# Undo buffer chains, then size without new buffers
+source [file join [file dirname [info script]] chains.tcl]
+if {[remove_buffer_chains 4] > 0} {
+  estimate_parasitics -placement
+  repair_timing_helper -setup -skip_last_gasp -skip_buffering
+}
