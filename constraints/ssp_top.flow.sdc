@@ -20,9 +20,11 @@ set_false_path -setup -from [get_ports scan_en]
 
 # Clock the asynchronous pins for the flow's checks
 # OpenSTA reports an endpoint that only set_max_delay reaches as unconstrained. A zero input delay clears that
-# report, while the bounds of the functional mode still set the timing of these paths.
-set_input_delay {*}$core_outside 0.0 [get_ports {core_rst_n mbist_en}]
-set_input_delay {*}$reg_outside 0.0 [get_ports reg_rst_n]
+# report, while the bounds of the functional mode still set the timing of these paths. The delay is set against
+# the clock itself, because one counted from the mean arrival adds the tree's latency (1.79 ns in the channel)
+# to a bound that ignores it.
+set_input_delay -clock core_clk 0.0 [get_ports {core_rst_n mbist_en}]
+set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
 
 # Hold signal slews to 1 ns in the flow
 # The library allows 2.5 ns at the slow corner. Repaired to that at the

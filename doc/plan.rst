@@ -3,8 +3,8 @@ Yellowthroat-SSP plan
 
 Yellowthroat-SSP plays back scattering-center signatures for the four target
 channels of a hardware-in-the-loop radar target generator. It is built in IHP
-SG13G2 at 115 MHz, as one channel partition hardened once and placed four
-times under a top level.
+SG13G2 at 125 MHz (release 1.2) and 115 MHz (releases 1.0 and 1.1), as one
+channel partition hardened once and placed four times under a top level.
 
 For every pulse, a channel takes one descriptor and plays up to 128 centers.
 For each center it reads the records of the four aspect cells around the
@@ -98,22 +98,30 @@ write is a whole word.
 Clocks, resets and modes
 ------------------------
 
-=============  =========  =================  ==================  ======================================
-clock          period     setup uncertainty  hold uncertainty    relation
-=============  =========  =================  ==================  ======================================
-``core_clk``   8.695 ns   0.261 ns (3%)      0.05 ns             115 MHz, the converter's 1.84 GS/s
-                                                                 over 16
-``reg_clk``    17.39 ns   0.522 ns (3%)      0.05 ns             ``core_clk`` divided by two outside
-                                                                 the block, synchronous to it
-``scan_clk``   40 ns      1.2 ns (3%)        0.05 ns             asynchronous to both
-=============  =========  =================  ==================  ======================================
+=============  ==================  =================  ==================  ======================================
+clock          period              setup uncertainty  hold uncertainty    relation
+=============  ==================  =================  ==================  ======================================
+``core_clk``   8.0 ns (8.695 ns)   0.24 ns (3%)       0.05 ns             125 MHz, a 2.0 GS/s converter over 16
+                                                                          (115 MHz, 1.84 GS/s)
+``reg_clk``    16.0 ns (17.39 ns)  0.48 ns (3%)       0.05 ns             ``core_clk`` divided by two outside
+                                                                          the block, synchronous to it
+``scan_clk``   40 ns               1.2 ns (3%)        0.05 ns             asynchronous to both
+=============  ==================  =================  ==================  ======================================
+
+The figures in parentheses are those of the 115 MHz grade. The constraints
+take the core period from the variable ``PERIOD`` (ns) and derive every
+uncertainty, share, bound and waveform from it, each uncertainty rounded up
+to the picosecond. The same final databases are signed off at both grades,
+because a setup window only grows with the period, no hold window shrinks
+and the interface delays are in nanoseconds.
 
 The constraints define ``reg_clk`` on its own port with its rising edges on
 those of ``core_clk`` and time the two clocks together. Paths between the two
 domains are therefore ordinary synchronous paths, with no synchronizers. They
 get 0.3 ns more uncertainty than the clocks alone (see Integration notes),
-which gives 0.822 ns of setup uncertainty from ``core_clk`` to ``reg_clk``,
-0.561 ns back, and 0.35 ns of hold uncertainty both ways. A ``clock_mux``
+which gives 0.78 ns of setup uncertainty from ``core_clk`` to ``reg_clk``,
+0.54 ns back (0.822 ns and 0.561 ns at 115 MHz), and 0.35 ns of hold
+uncertainty both ways. A ``clock_mux``
 wrapper at each clock root selects ``scan_clk`` while ``test_mode`` is high. A
 channel has a single clock port, ``core_clk``, which carries ``scan_clk`` in
 shift mode.
@@ -583,8 +591,9 @@ Timing budgets
 
 All paths are timed at the slow corner (1.08 V, 125 °C) and the fast corner,
 with extracted parasitics and a 5% on-chip variation derate, early and late.
-``core_clk`` has a period of 8.695 ns, and 8.695 − 0.261 = 8.434 ns remain
-for a setup path after the uncertainty.
+At 125 MHz, 8.0 − 0.24 = 7.76 ns remain for a setup path after the
+uncertainty (8.434 ns at 115 MHz). The budgets below are derived for 8.0 ns,
+and the table at the end of this section sets them beside those of 115 MHz.
 
 SRAM macros
 ~~~~~~~~~~~
@@ -618,10 +627,11 @@ The BIST pins have the same figures as their functional pins. ``BIST_EN`` has
 no timing arc at all, so the BIST controllers keep one idle cycle before and
 after it changes.
 
-A 512x64 read leaves 8.434 − 1.05 x 6.49 = 1.62 ns for the wire and the
+A 512x64 read leaves 7.76 − 1.05 x 6.49 = 0.95 ns for the wire and the
 capturing register's setup, so DOUT goes straight into a register beside the
-macro. Even with the whole 0.6 ns of channel skew against it, 1.0 ns remains.
-The two smaller macros leave 2.84 ns and 2.94 ns the same way.
+macro, and the macro and that register must share a leaf of the clock tree,
+since 0.6 ns of channel skew against the path would leave almost nothing.
+The two smaller macros leave 2.16 ns and 2.27 ns the same way.
 
 Macro inputs
 ~~~~~~~~~~~~
@@ -632,13 +642,13 @@ short of the 1.05 ns hold of DIN at the slow corner, and would need several
 delay cells on every input bit. The macro wrappers therefore launch every macro
 input, functional and BIST, from a falling-edge register. Its output changes
 half a period after the edge that the macro samples, so the hold margin is
-about 4.35 − 1.05 − 0.05 = 3.25 ns without any delay cell.
+about 4.0 − 1.05 − 0.05 = 2.9 ns without any delay cell.
 
 This costs setup time. At the worst duty cycle the path from the
-falling-edge register to the macro has 4.35 − 0.435 − 0.26 = 3.65 ns for the
+falling-edge register to the macro has 4.0 − 0.4 − 0.24 = 3.36 ns for the
 register's clock-to-output, the wire and at most 0.36 ns of macro setup, which
 is ample. The logic in front of the falling-edge register also has only that
-short half period, about 3.0 ns once the registers at both ends are paid
+short half period, about 2.7 ns once the registers at both ends are paid
 for. A unit therefore computes a macro's
 address and data in the cycle before and passes them to the wrapper through
 little logic.
@@ -661,10 +671,10 @@ direction included.
 ==================  ===========  ==============  ======================
 interface           clock        external delay  left inside the block
 ==================  ===========  ==============  ======================
-descriptor          core_clk     3.5 ns          4.93 ns
-table load          core_clk     3.5 ns          4.93 ns
-profile             core_clk     3.9 ns          4.53 ns
-AXI4-Lite           reg_clk      8.7 ns          8.17 ns
+descriptor          core_clk     3.5 ns          4.26 ns
+table load          core_clk     3.5 ns          4.26 ns
+profile             core_clk     3.9 ns          3.86 ns
+AXI4-Lite           reg_clk      8.7 ns          6.82 ns
 ==================  ===========  ==============  ======================
 
 The last column is the period less the external delay and the setup
@@ -672,25 +682,65 @@ uncertainty, for the wire between pin and register and the register's own
 timing.
 
 Between the top and a channel, each stream has a register at both ends. The
-top's side takes 40% of the period (3.48 ns) for its register's
-clock-to-output and the wire across the strip, and the channel keeps the other
-60% for its path from pin to register. The asynchronous ``core_rst_n`` and
-``mbist_en`` of a channel are bounded the same way, at 60% of a period from the
-channel pin to the first synchronizer stage.
+channel's constraints give the top's side 40% of the period (3.2 ns) for its
+register's clock-to-output and the wire to the channel pin, and the channel
+keeps the other 60% for its path from pin to register.
+
+Inside the top, a stream from ``load_dist`` or ``desc_dist`` crosses the strip
+to the register slice beside its channel, up to about 3 mm. Buffered wire in
+the strip takes about 0.8 ns a millimetre (2.2 ns for about 2.8 mm in run
+r13). Such a path has a full period inside the top, less the early clock of a
+clock gate where the path ends at one: release 1.0's slices lost 1.11 ns
+there (r13), which leaves 7.76 − 1.11 = 6.65 ns, and about 0.94 ns too little
+for the strip crossing at 8.0 ns. The slices therefore take the far-arriving
+valid and data only into the D pins of ordinary registers, and every clock
+gate's enable is computed from registers beside the gate, so that the
+crossing keeps the whole 7.76 ns.
+
+The asynchronous ``core_rst_n`` and ``mbist_en`` are bounded by one period
+from the top's west pins to every first synchronizer stage. The run to the
+first stage in ``u_channel3`` is about 6.5 mm, so the top keeps 5.5 ns of the
+bound for its wiring and the channel gets the rest of the period from its pin
+(2.5 ns at 125 MHz). No stage may be added on the reset, BIST or ready paths,
+because the testbench counts exactly 266 cycles (channel) and 269 cycles (top)
+from reset to ready, and 5,391 and 5,394 with BIST.
+
+======================================================  ==============  ==============
+budget                                                  115 MHz         125 MHz
+======================================================  ==============  ==============
+setup path after uncertainty                            8.434 ns        7.76 ns
+512x64 read to a register beside the macro              1.62 ns left    0.95 ns left
+half period for falling-edge macro inputs, worst duty   3.65 ns         3.36 ns
+logic in front of a falling-edge register               about 3.0 ns    about 2.7 ns
+strip crossing into a slice's clock gate                7.32 ns         6.65 ns
+strip crossing into a slice register (release 1.2)      8.434 ns        7.76 ns
+channel's share of the asynchronous bound               3.195 ns        2.5 ns
+descriptor and load, profile, AXI inside the block      4.93, 4.53,     4.26, 3.86,
+                                                        8.17 ns         6.82 ns
+======================================================  ==============  ==============
+
+Release 1.0 closed at +0.291 ns (channel) and +0.209 ns (top) at 115 MHz, so
+its worst paths had to lose about 0.65 ns. Where a path can't reach about 5%
+of the period by placement and sizing, it is retimed in the RTL, with the
+placed timing report at 8.0 ns as the reason (``make ssp_channel-trial`` and
+``make ssp_top-trial``). The placed channel must stay at 53% utilization,
+52% to 54% before the clock tree, in its unchanged outline, which leaves about
+5% more standard-cell area than release 1.0 for pipeline registers and
+upsizing.
 
 Throughput
 ----------
 
 The cycle count of a 128-center pulse is given in the interface specification,
-section Throughput. At 115 MHz it gives these pulse repetition frequencies:
+section Throughput. It gives these pulse repetition frequencies:
 
-===  ======================  ================  ==========
-M    accumulation cycles     cycles per pulse  PRF
-===  ======================  ================  ==========
-3    512                     796               144.5 kHz
-4    384                     668               172.2 kHz
-6    256                     540               213.0 kHz
-===  ======================  ================  ==========
+===  ======================  ================  ===============  ===============
+M    accumulation cycles     cycles per pulse  PRF at 115 MHz   PRF at 125 MHz
+===  ======================  ================  ===============  ===============
+3    512                     796               144.5 kHz        157.0 kHz
+4    384                     668               172.2 kHz        187.1 kHz
+6    256                     540               213.0 kHz        231.5 kHz
+===  ======================  ================  ===============  ===============
 
 The testbench's sustained workload measures the cycles between successive
 pulses and prints them with M.
@@ -713,8 +763,9 @@ the first synthesis of the full channel at each M.
    6, "77,660", "38,025", 540, 213.0 kHz
 
 M = 3 is nearest 18,000 cells by either count, so ``INTERP_MULTIPLIERS`` is 3.
-The testbench's workload then measures 772 cycles a pulse, a PRF of 149 kHz,
-within the 796 cycles that the throughput formula allows.
+The testbench's workload then measures 772 cycles a pulse, a PRF of 149 kHz
+at 115 MHz and 162 kHz at 125 MHz, within the 796 cycles that the throughput
+formula allows.
 
 The channel is still well above 18,000 cells, so the planned size is corrected
 to the measured one. The top's own logic came out below its estimate.

@@ -73,3 +73,70 @@ if {[remove_buffer_chains 4] > 0} {
   estimate_parasitics -placement
   repair_timing_helper -setup -skip_last_gasp -skip_buffering
 }
+
+# Move cells off the macros
+# repair_design puts wire buffers on the straight line between driver and
+# load, which can lie over a hardened channel, far beyond the legalizer's
+# reach (wire9729 in the top's first placement at 8.0 ns). Each such cell
+# goes to the nearest point outside every macro's outline.
+proc on_macro {outlines x y width height} {
+  foreach outline $outlines {
+    lassign $outline x_low y_low x_high y_high
+    if {$x + $width > $x_low && $x < $x_high && $y + $height > $y_low && $y < $y_high} {
+      return $outline
+    }
+  }
+  return ""
+}
+
+set block [ord::get_db_block]
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set outlines {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set core [$block getCoreArea]
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    continue
+  }
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] x y
+  set outline [on_macro $outlines $x $y $width $height]
+  if {$outline eq ""} {
+    continue
+  }
+
+  # Try the four sides of each macro met on the way out, nearest first
+  set candidates {}
+  set seen {}
+  while {$outline ne "" && $outline ni $seen} {
+    lappend seen $outline
+    lassign $outline x_low y_low x_high y_high
+    foreach {new_x new_y} [list [expr {$x_low - $width - $margin}] $y [expr {$x_high + $margin}] $y \
+        $x [expr {$y_low - $height - $margin}] $x [expr {$y_high + $margin}]] {
+      if {$new_x < [$core xMin] || $new_x + $width > [$core xMax] \
+          || $new_y < [$core yMin] || $new_y + $height > [$core yMax]} {
+        continue
+      }
+      lappend candidates [list [expr {abs($new_x - $x) + abs($new_y - $y)}] $new_x $new_y]
+    }
+    set outline ""
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate distance new_x new_y
+      set outline [on_macro $outlines $new_x $new_y $width $height]
+      if {$outline eq ""} {
+        $inst setLocation $new_x $new_y
+        incr moved
+        break
+      }
+    }
+  }
+}
+puts "moved $moved cells off the macros"

@@ -1,13 +1,19 @@
-# Placed timing by unit
+# Timing by unit
 
+# Read the placed database, or a later one with its own wiring estimate
+set stage [expr {[info exists ::env(TRIAL_STAGE)] ? $::env(TRIAL_STAGE) : "3_place"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+load_design $stage.odb $stage.sdc
+if {$stage eq "5_1_grt"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
-set report $::env(REPORTS_DIR)/3_place_trial.rpt
+set report $::env(REPORTS_DIR)/${stage}_trial.rpt
 set stream [open $report w]
 puts "writing $report"
-puts $stream "placed timing of $::env(DESIGN_NAME) at [get_property [get_clocks core_clk] period] ns, slow corner"
+puts $stream "$stage timing of $::env(DESIGN_NAME) at [get_property [get_clocks core_clk] period] ns, slow corner"
 
 # Collect the setup slack of every timing endpoint
 set slacks {}
