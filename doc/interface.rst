@@ -430,7 +430,10 @@ Channel partition ports
 
 ``ssp_channel`` has all its pins on its south edge. Every port is registered
 inside the channel, and the top puts a register slice at its own end of every
-stream.
+stream. A slice loads its data register in every cycle in which it can
+advance, so ``cdesc_data``, ``cdesc_last``, ``cload_data`` and ``cload_last``
+can change while their valid is low, and the channel acts on them only in a
+cycle that transfers a beat.
 
 ====================  =====  =========================================================
 port                  dir    meaning

@@ -255,7 +255,10 @@ ping-pong buffers 120 µm apart it overflowed 8,132 times under the spine
 The top is bound by wires, not by area. Its strip and spine hold about
 2.4 mm² for 14,000 cells and 279,542 µm² of macros, while every stream that
 crosses the strip runs up to about 3 mm. Each such stream has a register slice
-at both ends, so a crossing is one register-to-register path.
+at both ends, so a crossing is one register-to-register path. The slice's
+clock gates are enabled from its own flops and the ready beside it, so the far
+valid and data reach only D pins and get the whole period, instead of ending
+at a gate whose clock arrives about 1.1 ns early.
 
 Layers
 ~~~~~~

@@ -15,6 +15,11 @@ module register_slice #(
   output logic [WIDTH-1:0] out_data
 );
 
+  // Enable the clock gates from the slice's own flops and out_ready only, to
+  // keep in_valid, which may come from across the strip, off the early gate
+  // clock. A data register is clocked whenever it is free, so its data is
+  // undefined while its valid is low.
+
   logic accept;
   logic main_load;
   logic main_clk;
@@ -36,9 +41,9 @@ module register_slice #(
     assign advance = ~out_valid | out_ready;
 
     // Park a beat that meets a stalled output
-    assign skid_load       = accept & ~advance;
+    assign skid_load       = ~skid_valid & ~advance;
     assign skid_valid_next = ~advance & (skid_valid | accept);
-    assign main_load       = advance & (skid_valid | accept);
+    assign main_load       = advance;
     assign main_data       = skid_valid ? skid_data : in_data;
     assign out_valid_next  = ~advance | skid_valid | accept;
     assign in_ready_next   = ~skid_valid_next;
@@ -65,7 +70,7 @@ module register_slice #(
   end else begin : g_single
 
     // Take a beat only into an empty slice, so the ready needs no lookahead
-    assign main_load      = accept;
+    assign main_load      = in_ready;
     assign main_data      = in_data;
     assign out_valid_next = (out_valid & ~out_ready) | accept;
     assign in_ready_next  = ~out_valid_next;
