@@ -49,6 +49,7 @@ module desc_dist (
   logic [3:0]   send;
   logic [1:0]   send_channel;
   logic [3:0]   bus_valid;
+  logic         bus_clk;
   logic [63:0]  bus_data;
   logic         bus_last;
   logic [3:0][15:0] desc_count;
@@ -244,7 +245,18 @@ module desc_dist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Hold the bus between beats
+  // The slices load the bus whenever they are free, so a bus that changed
+  // while idle would reach the channels' pins and toggle 65 wires across the
+  // strip for nothing.
+  clock_gate u_bus_gate (
+    .clk        (clk),
+    .enable     (|send),
+    .test_enable(test_enable),
+    .gated_clk  (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
     bus_data <= beats[send_channel];
     bus_last <= beat_count[send_channel] == 2'd3;
   end
