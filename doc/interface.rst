@@ -357,6 +357,15 @@ read and your clear is never lost. When the clear and the count of a clipped
 profile fall on the same ``core_clk`` edge, the profile wins: bit 0 reads 1
 and the count includes it.
 
+A clearing write acts on one ``core_clk`` edge only, one core period after the
+``reg_clk`` edge that takes its address and data, and so one core period
+before the ``reg_clk`` edge at which ``bvalid`` rises. ``awready`` and
+``wready`` rise together, so address and data are always taken on the same
+edge. A clipped profile counted on the clear's edge or later leaves bit 0 set,
+and one counted earlier is cleared. A read returns ``CLIP`` as it stands after
+the ``core_clk`` edge one core period after its address handshake, which is one
+core period before ``rvalid`` rises.
+
 ``CLIP`` is kept in the core domain, like ``STATUS`` and ``PROFILE_COUNT``. A
 core reset clears both fields, ``CLIP`` reads zero while the core domain is in
 reset, and a profile that the reset cuts off is not counted. A write to

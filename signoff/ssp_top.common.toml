@@ -111,3 +111,9 @@ reason = "the flow replaces the registers by scan flops before the power grid an
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+
+# Clip status bench
+[[extra_bench]]
+top = "clip_tb"
+files = ["tests/clip/clip_tb.sv"]
+plusargs = ["+test=clear_edge", "+test=reg_reset", "+test=core_reset"]
