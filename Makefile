@@ -37,7 +37,7 @@ orfs_route = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Stage inputs
 rtl_common = rtl/ssp_pkg.sv $(wildcard rtl/common/*.sv)
 floorplan_common = flow/lib/pnr.mk $(addprefix flow/lib/,tracks.tcl fastroute.tcl rows.tcl scan.tcl supply.tcl rc.tcl)
-place_common = $(addprefix flow/lib/,stitch.tcl repair.tcl chains.tcl connect.tcl)
+place_common = $(addprefix flow/lib/,stitch.tcl repair.tcl chains.tcl macro_registers.tcl connect.tcl)
 
 ssp_channel_synth = $(rtl_common) $(wildcard rtl/channel/*.sv) flow/lib/synth.mk flow/ssp_channel/config.mk \
   $(addprefix constraints/ssp_channel.,flow.sdc func.sdc common.sdc)

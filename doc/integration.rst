@@ -170,9 +170,10 @@ Clocks
 ==============  ========  ===============================================
 port            period    requirement at the pin
 ==============  ========  ===============================================
-``core_clk``    8.695 ns  duty cycle 45% to 55%, timed as 0.435 ns of added
+``core_clk``    8.0 ns    duty cycle 45% to 55%, timed as 0.4 ns of added
                           setup uncertainty between rising and falling edges
-``reg_clk``     17.39 ns  ``core_clk`` divided by two from the same source,
+                          (8.695 ns and 0.435 ns at 115 MHz)
+``reg_clk``     16.0 ns   ``core_clk`` divided by two from the same source,
                           rising edges on every second rising edge of
                           ``core_clk``, at most 0.3 ns of skew against
                           ``core_clk``

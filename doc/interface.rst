@@ -66,12 +66,17 @@ Clocks and resets
 ==============  ========  =========  ===============================================
 port            period    domain     notes
 ==============  ========  =========  ===============================================
-``core_clk``    8.695 ns  core       datapath, all memories, memory BIST
-``reg_clk``     17.39 ns  register   AXI4-Lite slave and register file
+``core_clk``    8.0 ns    core       datapath, all memories, memory BIST
+``reg_clk``     16.0 ns   register   AXI4-Lite slave and register file
 ``scan_clk``    40 ns     scan       scan shift only
 ``core_rst_n``            core       active low, asynchronous at the pin
 ``reg_rst_n``             register   active low, asynchronous at the pin
 ==============  ========  =========  ===============================================
+
+These are the periods of the 125 MHz grade, release 1.2, for a 2.0 GS/s
+converter. The same block runs at 115 MHz (8.695 ns and 17.39 ns) for a
+1.84 GS/s converter, as releases 1.0 and 1.1 did, and every cycle count in
+this document holds at both.
 
 ``reg_clk`` must be ``core_clk`` divided by two from the same source, with
 its rising edges on every second rising edge of ``core_clk``. Paths between
@@ -439,10 +444,10 @@ Channel partition ports
 
 ``ssp_channel`` has all its pins on its south edge. Every port is registered
 inside the channel, and the top puts a register slice at its own end of every
-stream. A slice loads its data register in every cycle in which it can
-advance, so ``cdesc_data``, ``cdesc_last``, ``cload_data`` and ``cload_last``
-can change while their valid is low, and the channel acts on them only in a
-cycle that transfers a beat.
+stream. A table-load slice loads its data register in every cycle in which it
+can advance, so ``cload_data`` and ``cload_last`` can change while
+``cload_valid`` is low, and the channel acts on them only in a cycle that
+transfers a beat. ``cdesc_data`` and ``cdesc_last`` change only with a beat.
 
 ====================  =====  =========================================================
 port                  dir    meaning

@@ -14,3 +14,4 @@ BLOCK_DIR = $(PROJECT_DIR)/flow/ssp_channel
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/pins.tcl
+export PRE_RESIZE_TCL = $(FLOW_LIB)/macro_registers.tcl
