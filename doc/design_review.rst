@@ -12,8 +12,9 @@ the first routing run (r06). R19 to R23 come from a fourth review, of the
 top's clock trunk, the top's grid from the chip's taps and the channel's
 revised floorplan. Their status is given in the fix column. R24 to R36 come
 from a fifth review, of release 1.1's ``CLIP`` register and the ECO that adds
-it to release 1.0's routed top. A testbench run is selected with
-``+test=NAME``.
+it to release 1.0's routed top. G1 and G2 come from a review of the planned
+125 MHz grade, release 1.2, and C1 to C3 from the review of release 1.1. A
+testbench run is selected with ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -391,3 +392,63 @@ it to release 1.0's routed top. A testbench run is selected with
        and registers, which a script finds by simulating the final netlist
        against each function. It adds 20 registers and 65 gates.
      - ``equiv`` of the ECO's sign-off run.
+   * - G1
+     - The claim that release 1.2 also serves 115 MHz has no run that can
+       show it. The SDCs wrote 8.695 into ``create_clock``, the 40% share,
+       the ``reg_clk`` waveform and the asynchronous bounds, so a run with
+       release 1.0's limits would pass on 8.0 ns constraints without one
+       path timed at 115 MHz.
+     - moderate
+     - The SDCs read the period from ``PERIOD`` and derive every share,
+       bound and waveform from it. ``signoff/ssp_channel.toml`` and
+       ``signoff/ssp_top.toml`` judge the release 1.2 databases with release
+       1.0's limits and ``PERIOD = 8.695``, each with its own record row.
+     - ``signoff run`` of both 115 MHz configurations on the release 1.2
+       databases, in ``make signoff``.
+   * - G2
+     - The strip-crossing paths from ``load_dist`` into the table-load
+       slices' clock gates lost 1.11 ns to the gates' early clock (r13), about
+       -0.94 ns at 8.0 ns, and the 6.5 mm asynchronous run to ``u_channel3``
+       took about 5 ns of the one-period bound that the channel's 60% share
+       already claimed.
+     - moderate
+     - The slices' gate enables come from the slices' own flops and the
+       channel's ready beside them, so the crossing ends at D pins and keeps
+       the whole period. The top keeps 5.5 ns of the asynchronous bound and
+       the channel the rest. No stage is added on the reset, BIST or ready
+       paths.
+     - Placed timing of the top at 8.0 ns (``make ssp_top-trial``), the
+       top's sign-off slack in every mode, and the bench's ``core_reset``
+       and ``mbist`` runs, which count 269 and 5,394 cycles.
+   * - C1
+     - Three hand-made mutants of the clear survive the bench (the clear
+       acting on two edges, ``clear_seen`` stuck at 0, the clear winning over
+       a count on its edge), because it cannot tell at which core edge a
+       clear acts.
+     - moderate
+     - The interface specification gives the edge: one core period after the
+       ``reg_clk`` edge that takes the write, one core period before
+       ``bvalid`` rises.
+     - The extra bench ``clip_tb`` (``+test=clear_edge``) places a clipping
+       profile's count on every core edge from two before to five after the
+       handshake, at both ``reg_clk`` phases, and fails on all three
+       mutants. Count bit 15 stuck at 0 still survives, because it needs
+       32,768 clipped profiles, about 47 s of simulation.
+   * - C2
+     - Release 1.1 closed with +0.017 ns of hold on the ``CLIP[0]`` read
+       path across ``core_clk`` and ``reg_clk``, and -0.031 ns with the
+       kit's Liberty 0.1.4.
+     - minor
+     - The rebuild repairs hold with the flow's margin at both corners, and
+       flat timing reports the 0.1.4 figure beside the 0.1.3 one.
+     - ``make flat-timing`` on the release 1.2 databases, both Liberty
+       revisions.
+   * - C3
+     - A clearing write cut by a register reset, and the first access after
+       each reset, are not tested for ``CLIP``.
+     - minor
+     - Tested in the extra bench.
+     - ``clip_tb`` runs ``+test=reg_reset`` (a clear cut at 12 points, a
+       clear and reads in the first register cycle after release) and
+       ``+test=core_reset`` (reads and a clear in the first cycle after
+       release, a profile cut by the reset not counted).

@@ -1,2 +1,2 @@
 # Core clock at a quarter of its period
-create_clock -name core_clk -period 2.174 [get_ports core_clk]
+create_clock -name core_clk -period 2.0 [get_ports core_clk]
