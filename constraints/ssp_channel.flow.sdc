@@ -14,6 +14,14 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_outside -max 1.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 
+# Leave the scan enable's setup to the shift mode
+# At speed only its hold matters: the functional and BIST modes hold it at 0,
+# and the shift mode times it against the 40 ns scan clock. Timed against the
+# core clock at 8.0 ns, its half-period paths into the falling-edge macro input
+# registers drew the ECO's repair away from real paths, and a repair there
+# stopped the ECO (RSZ-0074, run r21), as in the top.
+set_false_path -setup -from [get_ports scan_en]
+
 # Clock the asynchronous pins for the flow's checks
 # OpenSTA reports an endpoint that only set_max_delay reaches as unconstrained. A zero input delay clears that
 # report, while the bounds of the functional mode still set the timing of these paths. The delay is set against
