@@ -83,10 +83,7 @@ module channel_ctrl
 
   // Order counts
   logic [15:0] loads_written;
-  (* keep *) logic [15:0] loads_plus_one;
   logic [15:0] descriptors_fetched;
-  (* keep *) logic [15:0] fetched_plus_one;
-  (* keep *) logic [15:0] fetched_plus_two;
   logic        empty_fetched;
 
   // Pulse state
@@ -122,6 +119,7 @@ module channel_ctrl
   assign head_ordered = loads_written == entry_load_count[0];
   assign overlap_open = !readout_active | (readout_address >= 8'(OVERLAP_THRESHOLD));
   assign start = (state == RUN) & head_valid & !accumulating & !readout_pending & head_ordered & overlap_open;
+  assign empty_pulse = center_count == 8'd0;
   assign fetch_start = start & !empty_pulse;
 
   // End a pulse three cycles after its last update leaves the range split,
@@ -146,12 +144,9 @@ module channel_ctrl
   assign packet_odd = (queued == 2'd0) ? entry_az_cell[0][0] : entry_az_cell[1][0];
 
   // Store descriptor beats
-  // empty_pulse follows entry_count[0] == 0 as a register, because the
-  // decode of a fresh head count was too slow for the pop it decides.
   always_ff @(posedge clk) begin
     if (pop) begin
       entry_count[0] <= entry_count[1];
-      empty_pulse <= entry_count[1] == 8'd0;
       entry_az_cell[0] <= entry_az_cell[1];
       entry_range_offset[0] <= entry_range_offset[1];
       entry_doppler_phase[0] <= entry_doppler_phase[1];
@@ -164,9 +159,6 @@ module channel_ctrl
       case (beat)
         2'd0: begin
           entry_count[target] <= cdesc_data[15:8];
-          if (!target) begin
-            empty_pulse <= cdesc_data[15:8] == 8'd0;
-          end
           entry_az_cell[target] <= cdesc_data[17:16];
           entry_range_offset[target] <= cdesc_data[55:32];
         end
@@ -233,13 +225,6 @@ module channel_ctrl
   // Order counts
   // Count an empty pulse one cycle after its start, which arrives late from
   // the readout across the channel. A waiting load is held one cycle longer.
-  // The increments are formed from the counts alone, because load_done and
-  // fetch_done settle late in the cycle, and the enables only select them.
-  // The sums are kept, or synthesis folds the enables back into the carry chains.
-  assign loads_plus_one = loads_written + 16'd1;
-  assign fetched_plus_one = descriptors_fetched + 16'd1;
-  assign fetched_plus_two = descriptors_fetched + 16'd2;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loads_written <= 16'd0;
@@ -247,14 +232,10 @@ module channel_ctrl
       empty_fetched <= 1'b0;
     end else begin
       if (load_done) begin
-        loads_written <= loads_plus_one;
+        loads_written <= loads_written + 16'd1;
       end
       empty_fetched <= start & empty_pulse;
-      if (fetch_done & empty_fetched) begin
-        descriptors_fetched <= fetched_plus_two;
-      end else if (fetch_done | empty_fetched) begin
-        descriptors_fetched <= fetched_plus_one;
-      end
+      descriptors_fetched <= descriptors_fetched + 16'(fetch_done) + 16'(empty_fetched);
     end
   end
 

@@ -31,17 +31,12 @@ module interp
   localparam int WIDE = 25;
   localparam int NARROW = 16;
 
-  // Copies of the first-slot flag, four for each field's accumulator
-  localparam int FIRST_COPIES = 4;
-
   logic gated_clk;
   logic [1:0] record_slot;
   logic [M-1:0][41:0] product;
   logic [2:0] valid_stage;
   logic [2:0] last_stage;
   logic [2:0][1:0] slot_stage;
-  logic [2:0][FIRST_COPIES-1:0] first_slot;
-  logic [2:0][41:0] first_mask;
   logic signed [33:0] total_i;
   logic signed [33:0] total_q;
   logic [41:0] total_range;
@@ -56,7 +51,7 @@ module interp
     .gated_clk  (gated_clk)
   );
 
-  // Multipliers, each reducing its partial products to a carry-save pair in one stage and adding the pair in the next
+  // Multipliers, each forming byte partial products in one stage and adding them in the next
   for (genvar multiplier = 0; multiplier < M; multiplier++) begin : g_multiplier
     localparam int OPERAND_WIDTH = multiplier_is_wide(multiplier) ? WIDE : NARROW;
 
@@ -103,33 +98,31 @@ module interp
       weight_stage <= weight;
     end
 
-    // Reduce and add
-    localparam int PRODUCT_BITS = (OPERAND_WIDTH == NARROW) ? 32 : 42;
+    // Split the weight of a 16-bit field, and the field itself when it is 25 bits wide,
+    // so that every partial product is at most 17 by 9 bits
+    if (OPERAND_WIDTH == NARROW) begin : g_narrow
+      logic signed [24:0] low;
+      logic signed [24:0] high;
 
-    logic [PRODUCT_BITS-1:0] tree_sum;
-    logic [PRODUCT_BITS-1:0] tree_carry;
-    logic [PRODUCT_BITS-1:0] partial_sum;
-    logic [PRODUCT_BITS-1:0] partial_carry;
-    logic signed [PRODUCT_BITS-1:0] pair_total;
+      always_ff @(posedge gated_clk) begin
+        low <= operand_stage * $signed({1'b0, weight_stage[7:0]});
+        high <= operand_stage * $signed({1'b0, weight_stage[15:8]});
+        product[multiplier] <= 42'(low) + (42'(high) << 8);
+      end
+    end else begin : g_wide
+      logic signed [25:0] low;
+      logic signed [25:0] middle;
+      logic signed [25:0] high;
 
-    product_tree #(
-      .A_WIDTH (OPERAND_WIDTH),
-      .B_WIDTH (16),
-      .B_SIGNED(1'b0),
-      .WIDTH   (PRODUCT_BITS)
-    ) u_tree (
-      .a    (operand_stage),
-      .b    (weight_stage),
-      .sum  (tree_sum),
-      .carry(tree_carry)
-    );
-
-    assign pair_total = partial_sum + partial_carry;
-
-    always_ff @(posedge gated_clk) begin
-      partial_sum <= tree_sum;
-      partial_carry <= tree_carry;
-      product[multiplier] <= 42'(pair_total);
+      always_ff @(posedge gated_clk) begin
+        logic [41:0] sum_bits;
+        logic [41:0] carry_bits;
+        low <= $signed({1'b0, weight_stage}) * $signed({1'b0, operand_stage[7:0]});
+        middle <= $signed({1'b0, weight_stage}) * $signed({1'b0, operand_stage[15:8]});
+        high <= $signed({1'b0, weight_stage}) * $signed(operand_stage[24:16]);
+        {carry_bits, sum_bits} = carry_save(42'(low), 42'(middle) << 8, 42'(high) << 16);
+        product[multiplier] <= sum_bits + carry_bits;
+      end
     end
   end
 
@@ -159,32 +152,14 @@ module interp
     end
   end
 
-  // Flag the first slot of a center a stage ahead
-  // Synthesis merges equal registers, so each copy is kept. One decode of
-  // slot_stage drove all 110 accumulator selects through a buffer tree.
-  for (genvar copy = 0; copy < 3 * FIRST_COPIES; copy++) begin : g_first
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        first_slot[copy / FIRST_COPIES][copy % FIRST_COPIES] <= slot_stage[1] == 2'd0;
-      end
-    end
-  end
-
-  for (genvar index = 0; index < 42; index++) begin : g_first_mask
-    assign first_mask[0][index] = first_slot[0][index * FIRST_COPIES / 42];
-    assign first_mask[1][index] = first_slot[1][index * FIRST_COPIES / 42];
-    assign first_mask[2][index] = first_slot[2][index * FIRST_COPIES / 42];
-  end
-
   // Accumulate the products of each field over the slots of a center, from the rounding constant
   always_ff @(posedge gated_clk) begin
     logic [41:0] sum_bits [3];
     logic [41:0] carry_bits [3];
     logic [41:0] value;
-    sum_bits[0] = (42'(total_i) & ~first_mask[0]) | (42'd16384 & first_mask[0]);
-    sum_bits[1] = (42'(total_q) & ~first_mask[1]) | (42'd16384 & first_mask[1]);
-    sum_bits[2] = total_range & ~first_mask[2];
+    sum_bits[0] = (slot_stage[2] == 2'd0) ? 42'd16384 : 42'(total_i);
+    sum_bits[1] = (slot_stage[2] == 2'd0) ? 42'd16384 : 42'(total_q);
+    sum_bits[2] = (slot_stage[2] == 2'd0) ? 42'd0 : total_range;
     for (int field = 0; field < 3; field++) begin
       carry_bits[field] = '0;
     end

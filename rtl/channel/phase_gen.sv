@@ -125,53 +125,26 @@ module phase_gen
   end
 
   // Two iterations a stage
-  // Both directions are settled from z_in alone. The second one comes from
-  // the sign of z_in less or plus the first angle, and z_next is z_in plus
-  // one of four constants, so that no carry chain waits on another.
   for (genvar stage = 1; stage < ROTATION_STAGES; stage++) begin : g_rotation
     localparam int FIRST = 2 * stage + 1;
-    localparam logic signed [16:0] ANGLE_FIRST = ARC_TANGENTS[17 * FIRST +: 17];
-    localparam logic signed [16:0] ANGLE_SECOND = ARC_TANGENTS[17 * (FIRST + 1) +: 17];
 
     logic signed [16:0] x_in;
     logic signed [16:0] y_in;
     logic signed [16:0] z_in;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [16:0] z_less;
-    logic signed [16:0] z_more;
-    logic signed [16:0] z_next;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic turn_first;
-    logic turn_second;
     logic signed [16:0] x_mid;
     logic signed [16:0] y_mid;
+    logic signed [16:0] z_mid;
     logic signed [16:0] x_next;
     logic signed [16:0] y_next;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [16:0] z_next;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign x_in = x_stage[stage-1];
     assign y_in = y_stage[stage-1];
     assign z_in = {z_stage[stage-1], phase_parity(stage - 1)};
-
-    // Settle the directions
-    assign z_less = z_in - ANGLE_FIRST;
-    assign z_more = z_in + ANGLE_FIRST;
-    assign turn_first = !z_in[16];
-    assign turn_second = turn_first ? !z_less[16] : !z_more[16];
-
-    // Rotate twice
-    assign x_mid = turn_first ? x_in - (y_in >>> FIRST) : x_in + (y_in >>> FIRST);
-    assign y_mid = turn_first ? y_in + (x_in >>> FIRST) : y_in - (x_in >>> FIRST);
-    assign x_next = turn_second ? x_mid - (y_mid >>> (FIRST + 1)) : x_mid + (y_mid >>> (FIRST + 1));
-    assign y_next = turn_second ? y_mid + (x_mid >>> (FIRST + 1)) : y_mid - (x_mid >>> (FIRST + 1));
-
-    always_comb begin
-      case ({turn_first, turn_second})
-        2'b11: z_next = z_in - (ANGLE_FIRST + ANGLE_SECOND);
-        2'b10: z_next = z_in - (ANGLE_FIRST - ANGLE_SECOND);
-        2'b01: z_next = z_in + (ANGLE_FIRST - ANGLE_SECOND);
-        default: z_next = z_in + (ANGLE_FIRST + ANGLE_SECOND);
-      endcase
-    end
+    assign {x_mid, y_mid, z_mid} = cordic_step(x_in, y_in, z_in, FIRST);
+    assign {x_next, y_next, z_next} = cordic_step(x_mid, y_mid, z_mid, FIRST + 1);
 
     always_ff @(posedge gated_clk) begin
       x_stage[stage] <= x_next;

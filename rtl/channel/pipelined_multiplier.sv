@@ -14,39 +14,36 @@ module pipelined_multiplier #(
   output logic signed [PRODUCT_WIDTH-DROP_BITS-1:0] product
 );
 
-  logic [PRODUCT_WIDTH-1:0] tree_sum;
-  logic [PRODUCT_WIDTH-1:0] tree_carry;
-  logic [PRODUCT_WIDTH-1:0] partial_sum;
-  logic [PRODUCT_WIDTH-1:0] partial_carry;
+  localparam int HIGH_BITS = B_WIDTH - 8;
+  localparam int LOW_WIDTH = (A_WIDTH + 8 < PRODUCT_WIDTH) ? A_WIDTH + 8 : PRODUCT_WIDTH;
+  localparam int HIGH_WIDTH = (A_WIDTH + HIGH_BITS < PRODUCT_WIDTH - 8) ? A_WIDTH + HIGH_BITS : PRODUCT_WIDTH - 8;
+
+  logic signed [8:0]            b_low;
+  logic signed [HIGH_BITS:0]    b_high;
+  logic signed [LOW_WIDTH-1:0]  partial_low;
+  logic signed [HIGH_WIDTH-1:0] partial_high;
+  logic [PRODUCT_WIDTH-1:0] low_extended;
+  logic [PRODUCT_WIDTH-1:0] high_shifted;
   logic [PRODUCT_WIDTH-1:0] sum_bits;
   logic [PRODUCT_WIDTH-1:0] carry_bits;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [PRODUCT_WIDTH-1:0] sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Reduce the partial products to a carry-save pair
-  // The pair is registered ahead of any carry chain, which leaves the first
-  // stage with the reduction tree alone.
-  product_tree #(
-    .A_WIDTH (A_WIDTH),
-    .B_WIDTH (B_WIDTH),
-    .B_SIGNED(B_SIGNED),
-    .WIDTH   (PRODUCT_WIDTH)
-  ) u_tree (
-    .a    (a),
-    .b    (b),
-    .sum  (tree_sum),
-    .carry(tree_carry)
-  );
+  assign b_low = $signed({1'b0, b[7:0]});
+  assign b_high = $signed({B_SIGNED & b[B_WIDTH-1], b[B_WIDTH-1:8]});
 
+  // Form partial products
   always_ff @(posedge clk) begin
-    partial_sum <= tree_sum;
-    partial_carry <= tree_carry;
+    partial_low  <= LOW_WIDTH'(a * b_low);
+    partial_high <= HIGH_WIDTH'(a * b_high);
   end
 
-  // Add the pair and the addend through one carry-save layer, keeping the upper bits
-  assign sum_bits = partial_sum ^ partial_carry ^ addend;
-  assign carry_bits = ((partial_sum & partial_carry) | (partial_sum & addend) | (partial_carry & addend)) << 1;
+  // Add partial products and addend through one carry-save layer, keeping the upper bits
+  assign low_extended = PRODUCT_WIDTH'(partial_low);
+  assign high_shifted = PRODUCT_WIDTH'(partial_high) << 8;
+  assign sum_bits = low_extended ^ high_shifted ^ addend;
+  assign carry_bits = ((low_extended & high_shifted) | (low_extended & addend) | (high_shifted & addend)) << 1;
   assign sum = sum_bits + carry_bits;
 
   always_ff @(posedge clk) begin

@@ -29,9 +29,6 @@ module rotate (
   // Gain takes three stages, so hold it seven more to meet the phase
   localparam int HOLD_STAGES = 7;
 
-  // Copies of valid_stage[0] that select the accumulator addends, one for every eight bits
-  localparam int FIRST_COPIES = 4;
-
   logic gated_clk;
   logic signed [31:0] gain_product;
   logic signed [HOLD_STAGES:0][15:0] gained;
@@ -42,9 +39,6 @@ module rotate (
   logic signed [15:0] held_q;
   logic [3:0] valid_stage;
   logic [3:0] last_stage;
-  logic [1:0][FIRST_COPIES-1:0] first_product;
-  logic signed [31:0] real_addend;
-  logic signed [31:0] imaginary_addend;
 
   clock_gate u_clock_gate (
     .clk        (clk),
@@ -76,14 +70,6 @@ module rotate (
   assign cosine_operand = phase_valid ? cosine : sine_negated;
   assign sine_operand = phase_valid ? sine : cosine;
 
-  // Start each sum from the rounding constant
-  for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_addend
-    localparam int COPY = bit_index / 8;
-
-    assign real_addend[bit_index] = first_product[0][COPY] ? (bit_index == 14) : real_sum[bit_index];
-    assign imaginary_addend[bit_index] = first_product[1][COPY] ? (bit_index == 14) : imaginary_sum[bit_index];
-  end
-
   pipelined_multiplier #(
     .A_WIDTH      (16),
     .B_WIDTH      (16),
@@ -93,7 +79,7 @@ module rotate (
     .clk    (gated_clk),
     .a      (gained[HOLD_STAGES]),
     .b      (cosine_operand),
-    .addend (real_addend),
+    .addend (valid_stage[0] ? 32'sd16384 : real_sum),
     .product(real_sum)
   );
 
@@ -106,7 +92,7 @@ module rotate (
     .clk    (gated_clk),
     .a      (gained[HOLD_STAGES]),
     .b      (sine_operand),
-    .addend (imaginary_addend),
+    .addend (valid_stage[0] ? 32'sd16384 : imaginary_sum),
     .product(imaginary_sum)
   );
 
@@ -124,20 +110,6 @@ module rotate (
     end else if (advance) begin
       valid_stage <= {valid_stage[2:0], phase_valid};
       last_stage <= {last_stage[2:0], phase_last};
-    end
-  end
-
-  // Replicate the first-product flag
-  // Synthesis merges equal registers, so each copy is kept. A single flop
-  // drove all 64 addend bits through three levels of buffers.
-  for (genvar copy = 0; copy < 2 * FIRST_COPIES; copy++) begin : g_first
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        first_product[copy / FIRST_COPIES][copy % FIRST_COPIES] <= 1'b0;
-      end else if (advance) begin
-        first_product[copy / FIRST_COPIES][copy % FIRST_COPIES] <= phase_valid;
-      end
     end
   end
 
