@@ -61,13 +61,12 @@ place_at $table [expr {($table_x / $site_width) * $site_width}] [expr {($table_y
 
 # Keep the spine free of logic below the pin registers
 # Every net in the spine leaves it southward between two channels, so cells
-# there crowd that way out. A column of 150 um beside the weight table's pins
-# stays open for its registers. Since every table register stands at its pin,
-# a column of 60 um filled to 78%, and global routing crossed the table in 11
-# cells (run r22). The blockages are soft, so that the buffers of long wires
-# through the spine can still be legalized where repair puts them.
+# there crowd that way out. A column of 60 um beside the weight table's pins
+# stays open for its registers. The blockages are soft, so that the buffers
+# of long wires through the spine can still be legalized where repair puts
+# them.
 set spine_top [expr {$channel_y + $channel_height - $pin_rows}]
-set column_x [expr {$table_x - $halo - round(150 * $dbu)}]
+set column_x [expr {$table_x - $halo - round(60 * $dbu)}]
 set spine_east [expr {$spine_x + $spine}]
 foreach box [list \
   [list $spine_x $channel_y $column_x $spine_top] \
