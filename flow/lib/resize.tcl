@@ -109,4 +109,3 @@ foreach tie [$block getInsts] {
 }
 puts "placed $moved ties beside their macro pins"
 
-source [file join [file dirname [info script]] macro_registers.tcl]
