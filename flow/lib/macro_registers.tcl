@@ -4,12 +4,11 @@
 # At 8.0 ns a read leaves about 0.95 ns after the macro's clock-to-output,
 # and a falling-edge input register about 3.36 ns for its clock-to-output,
 # the wire and the macro's setup. The placer is not timing driven here and
-# left such registers up to 2 ns of wire away. Each register that is a data
-# pin's only load, or that drives a macro input, goes just outside the
-# macro's nearest edge at the pin, before repair buffers the wires. Only the
-# channel does this: in the top, the weight table's 456 registers filled the
-# pin column beside it, and global routing overflowed around the table in
-# runs r22 and r23.
+# left such registers up to 2 ns of wire away (the top's weight table in its
+# first placements at 8.0 ns, r20 and r21), where repair's buffers on the
+# long nets then crowded the table's pin column. Each register that is a
+# data pin's only load, or that drives a macro input, goes just outside the
+# macro's nearest edge at the pin, before repair buffers the wires.
 proc macro_register {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
