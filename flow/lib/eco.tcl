@@ -676,11 +676,14 @@ proc eco_repair_extracted {log_stem route_args setup_target hold_target} {
     # nets that the repair changes read low: a repair to +0.279 ns came out
     # at +0.071 ns once routed. Buffer removal is left out, because its
     # slew estimate crashed OpenROAD on the routed top (signal 11 in
-    # Resizer::stitchTrees).
+    # Resizer::stitchTrees). Buffering is left out too, because rebuffering a
+    # routed net from its global route stopped the channel's ECO at 8.0 ns
+    # once a resized pin had left the net's guides (RSZ-0074, runs r21 and
+    # r24), so this repair only sizes and swaps.
     puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
     if {$setup < $setup_target} {
       repair_timing -setup -setup_margin [expr {$setup_target + 0.2}] -repair_tns 100 -skip_gate_cloning \
-        -skip_buffer_removal -verbose
+        -skip_buffer_removal -skip_buffering -verbose
     }
     if {$hold < $hold_target} {
       repair_timing -hold -hold_margin [expr {$hold_target + 0.02}] -verbose
