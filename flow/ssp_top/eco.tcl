@@ -126,7 +126,16 @@ foreach net [concat [eco_limit_nets] [eco_changed_signal_nets $snapshot]] {
 # that the edits have changed so far lose their wires first, so that the
 # estimates stay with placement.
 puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
-repair_timing_helper -setup
+
+# Finish by sizing if rebuffering stops
+# Rebuffering a routed net from its global route can stop when a pin has
+# moved off its segments (GRT-0703 on the top at 8.0 ns, run r24). The moves
+# made until then stand, and sizing and swaps go on from there.
+if {[catch {repair_timing_helper -setup} message]} {
+  puts "setup repair stopped ($message), going on without buffering"
+  puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
+  repair_timing_helper -setup -skip_buffering
+}
 repair_timing_helper -hold
 
 # Legalize only what the edits moved, with diodes at the channels
