@@ -38,6 +38,13 @@ r17    top, release                sign-off     +0.21     0.00      +0.08     0 
 r18    channel, release 1.0 again  sign-off     +0.29     0.00      +0.05     0         0      607,000
 r18    top, release 1.0 again      sign-off     +0.21     0.00      +0.08     0         0      534,000
 r19    top, clip status ECO        sign-off     +0.19     0.00      +0.02     0         0      536,000
+r20    channel at 8.0 ns           placement    -0.06     -0.20
+r20    top at 8.0 ns               placement    -0.05     -0.10
+r21    top at 8.0 ns               global rt.                                 4
+r22    top, registers at pins      global rt.                                 11
+r23    top, 150 µm column          global rt.                                 256
+r24    channel at 8.0 ns           sign-off     +0.16     0.00      +0.07     0         0      617,000
+r24    top at 8.0 ns               global rt.                                 0
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 - `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.
@@ -75,3 +82,10 @@ r19    top, clip status ECO        sign-off     +0.19     0.00      +0.02     0 
   clean checkout on a new machine: the same final databases as r17.
 - `r19 <r19_clip_eco.rst>`_, release 1.1: the clip status ECO on release
   1.0's top, its sign-off and the project's scripts, all passing.
+- `r20 <r20_trial_8ns.rst>`_, both levels placed at 8.0 ns: repair buffer
+  chains, the weight table's read registers, the slices' gate enables and a
+  retiming of the channel.
+- `r21 <r21_first_builds.rst>`_ to r23, the first builds at 8.0 ns, each
+  stopped before sign-off, with the fix that the next one took.
+- `r24 <r24_release_run.rst>`_, release 1.2 from a clean checkout: the
+  channel signed off at both grades, the top routed and its ECO stopped.
