@@ -64,14 +64,45 @@ Top
 
 The top, on the views of the channel's routed database, placed at
 -0.007 ns on the flow's estimate, with 705 cells moved off the macros
-before legalization, and its global route had no overflow after 14 extra
-iterations. Detailed routing ended with no violation in 27 minutes at eight
-threads. Before its ECO the routed top stood at -0.033 ns on the flow's
-estimate, and at -0.532 ns (50 endpoints) and hold -0.016 ns on sign-off's
-parasitics, with 487 pins over the flow's 1.0 ns slew limit. The ECO's
-first setup repair stopped (GRT-0703) before it wrote a database, so the
-top's two configurations, the top's scan shift, flat timing, the flat clock
-tree, the top's IR map, the combined drop and the hand-off were not run.
-With the fix of ``9323061``, a rerun of the top's ECO on the same routed
-database went past the stop and stood at +0.034 ns and hold +0.068 ns on
-its first extraction; it had not finished when this was written.
+before legalization, and its global route had no overflow. Detailed routing
+ended with no violation in 27 minutes at eight threads. Before its ECO the
+routed top stood at -0.532 ns (50 endpoints) and hold -0.016 ns on
+sign-off's parasitics. The ECO's first setup repair stopped (GRT-0703) and
+went on by sizing (``9323061``); on the extracted wiring it read +0.034 ns,
+then +0.307 ns after one round, and +0.388 ns and hold +0.064 ns on the
+final database. ``make signoff-ssp_top`` and ``make signoff-scripts`` then
+ran on it::
+
+    SIGNOFF FAIL ssp_top_125 (not signed off): 28 passed; failed: structure, electrical
+      fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": wire8982.A
+      fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+        u_pingpong.g_buffer[1].u_sram.u_macro/A_DOUT[10] 64.31 fF (at most 64)
+    SIGNOFF FAIL ssp_top: 28 passed; failed: structure, electrical (the same two items)
+    SCAN PASS ssp_top: 20 chains, up to 1071 shift cycles
+    FAIL clock tree: func slow failed; insertion 4.424 ns, u_channel0 skew 0.758 ns (limit 0.6)
+    PASS VDD combined drop 5.77 mV at 1.25x power against 24 mV
+    PASS VSS combined drop 4.48 mV at 1.25x power against 24 mV
+
+=================================  =============  =============
+figure                             125 MHz        115 MHz
+=================================  =============  =============
+top setup, slow corner             +0.307 ns      +0.773 ns
+top hold, fast corner              +0.068 ns      +0.068 ns
+flat setup, Liberty 0.1.3          +0.182 ns
+flat setup, Liberty 0.1.4          -0.107 ns
+flat hold, Liberty 0.1.3           +0.043 ns
+flat hold, Liberty 0.1.4           +0.009 ns
+insertion, slow                    4.424 ns
+block skew, slow                   0.786 ns
+=================================  =============  =============
+
+The undriven pin is most likely a buffer that the stopped rebuffering move
+had created but not connected; that was not read further. The over-limit
+pin is a read path whose register the top's placer left away from the
+pingpong buffer. The flat skew inside each channel grew from 0.467 ns
+(release 1.1) to 0.758 ns at the slow corner and was not analysed. Not run:
+the hand-off, the extra-rules DRC of both levels (started outside CI, not
+finished), and the stricter antenna deck on the top's GDS (started, not
+finished). On the channel's GDS the stricter deck found two gates at
+cumulative ratios 201.75 and 200.52 against 200, within the 220 that may
+stand.

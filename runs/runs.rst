@@ -44,7 +44,7 @@ r21    top at 8.0 ns               global rt.                                 4
 r22    top, registers at pins      global rt.                                 11
 r23    top, 150 µm column          global rt.                                 256
 r24    channel at 8.0 ns           sign-off     +0.16     0.00      +0.07     0         0      617,000
-r24    top at 8.0 ns               global rt.                                 0
+r24    top at 8.0 ns               sign-off     +0.31     0.00      +0.07     0         0
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 - `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.
@@ -88,4 +88,4 @@ r24    top at 8.0 ns               global rt.                                 0
 - `r21 <r21_first_builds.rst>`_ to r23, the first builds at 8.0 ns, each
   stopped before sign-off, with the fix that the next one took.
 - `r24 <r24_release_run.rst>`_, release 1.2 from a clean checkout: the
-  channel signed off at both grades, the top routed and its ECO stopped.
+  channel signed off at both grades, the top failing two items of sign-off.

@@ -18,16 +18,18 @@ register map and `ID` (0x5353_5002). Software sees no difference. The same
 final databases are also judged at 115 MHz with release 1.0's limits, so the
 block drops into either grade's slot.
 
-Release 1.2 is **not signed off** at this commit. Run r24, a `make signoff`
-from a clean checkout at 8.0 ns, signed off the channel at both grades
-(SIGNOFF PASS for `ssp_channel_125` and `ssp_channel`), with setup
-+0.161 ns and hold +0.068 ns at 125 MHz. The top was routed with no
-overflow and no routing violation, but its ECO stage stopped in its first
-setup repair (GRT-0703) before writing a final database, so neither top
-configuration was judged and the project's scripts that read the top
-failed. The ECO now finishes its repair by sizing when rebuffering stops
-(commit `9323061`), and its rerun on r24's routed top is the next step.
-Every open item stands in `tb/pending`.
+Release 1.2 is **not signed off**. Run r24, a `make signoff` from a clean
+checkout at 8.0 ns resumed after two ECO fixes, signed off the channel at
+both grades (SIGNOFF PASS for `ssp_channel_125` and `ssp_channel`, setup
++0.161 ns and hold +0.068 ns at 125 MHz). The top met timing in every mode
+at both grades (setup +0.307 ns at 8.0 ns and +0.773 ns at 8.695 ns, hold
++0.068 ns), but `ssp_top_125` and `ssp_top` fail two checks: one SRAM data
+pin (`u_pingpong.g_buffer[1].u_sram.u_macro/A_DOUT[10]`) drives 64.31 fF
+against its 64 fF limit, and one repair buffer input (`wire8982.A`) is left
+undriven by the ECO. The flat clock tree also misses: 0.758 ns of skew
+inside a channel at the slow corner against 0.6 ns. Both fixes are an ECO
+on the routed top; every open item stands in `tb/pending`. Release 1.2 is
+not tagged.
 
 Release 1.1 is tag `v1.1` (commit `dcfeb10`, run r19) and release 1.0 is
 tag `v1.0` (commit `747ac5e`, run r17). Their figures stay in
@@ -68,19 +70,22 @@ Each figure names the run that made it, run r24 at commits `0aa0353` to
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, slow corner | 8.0 ns (125 MHz), and 8.695 ns with release 1.0's limits | channel setup +0.161 ns at 8.0 ns and +0.835 ns at 8.695 ns; top not judged | channel met, top open |
-| hold, fast corner | 0.05 ns uncertainty | channel +0.068 ns in every mode | channel met, top open |
+| core clock, slow corner | 8.0 ns (125 MHz), and 8.695 ns with release 1.0's limits | channel +0.161 / +0.835 ns; top +0.307 / +0.773 ns; flat +0.182 ns with Liberty 0.1.3 (sign-off's), -0.107 ns with the kit's 0.1.4 (second figure) | met on 0.1.3; 0.1.4 misses |
+| hold, fast corner | 0.05 ns uncertainty | channel +0.068 ns, top +0.068 ns; flat +0.043 ns (0.1.3), +0.009 ns (0.1.4) | met |
+| electrical | Liberty limits | channel clean; top: one SRAM `A_DOUT[10]` pin at 64.31 fF against 64 fF | top open |
+| structure | no undriven net | top: `wire8982.A` undriven after the ECO | top open |
+| insertion, slow corner | at most 5.1 ns | 4.424 ns flat (`make clock-tree`) | met |
+| skew within a channel | 0.6 ns | 0.758 ns slow, 0.443 ns fast, flat | open |
+| skew across the block | 0.8 ns | 0.786 ns slow, 0.546 ns fast | met |
 | channel utilization | 53% (52% to 54%) before the clock tree | 52.4% placed, 56.0% routed (`make utilization`) | met |
-| channel static IR drop | 0.7% | VDD 0.131%, VSS 0.106% | met |
-| channel skew at its ports | 0.5 ns of the port budget | 0.337 ns slow | met |
+| static IR drop | 0.7% channel, 0.9% top | channel VDD 0.131%, VSS 0.106%; top VDD 3.39 mV, VSS 2.61 mV | met |
+| combined IR, 1.25 x power | 2% (24 mV) per rail | VDD 5.77 mV, VSS 4.48 mV (`make ir-combined`) | met |
+| scan shift | every chain | channel 4 chains (up to 962 cycles), top 20 chains (up to 1,071) | met |
 | throughput, M = 3 | at most 796 cycles a pulse | 772 cycles, 162 kHz at 125 MHz (`FIGURE pulse_cycles`) | met |
-| register map and `ID` | release 1.1's, 0x5353_5002 | the locked bench passes on the RTL at 8.0 ns | met |
 | cycles from reset to ready | 266 (channel), 269 (top); 5,391 and 5,394 with BIST | the locked bench's `core_reset` and `mbist` runs pass | met |
-| mutants | 85% of 30, 70% of 20 in control logic | channel 27 of 30 and 19 of 20 | met |
-| coverage | 90% lines and branches | channel 100% and 100% | met |
-| scan shift | every chain | channel 4 chains, up to 962 cycles; top not run | channel met, top open |
-| DRC, LVS | clean | channel clean (main rules) | channel met, top open |
-| top, flat timing, clock tree, combined IR, hand-off | as release 1.1 | not run, because the top has no final database | open |
+| mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | channel 27 of 30, 19 of 20, 100% and 100% | met |
+| DRC, LVS | clean | both levels clean with the kit's main rules | met |
+| hand-off, extra-rules DRC of the top | built in the release run | not run; the channel's and top's extra-rules runs had not finished when this was written | open |
 
 Every miss stands in `tb/pending` with its figure and cause.
 
