@@ -156,6 +156,13 @@ channel at eight threads.
 
 ## Known weaknesses
 
+- Flat timing across both levels passes on the platform's Liberty 0.1.3,
+  which sign-off reads (setup +0.182 ns, hold +0.043 ns in r24), but the
+  kit's later 0.1.4 reads setup -0.107 ns (TNS -0.832 ns) and hold
+  +0.009 ns, so release 1.2 still rests on the older revision. The flat
+  clock tree reads 0.758 ns of skew inside each channel at the slow corner,
+  over the 0.6 ns target, where release 1.1 read 0.467 ns. Neither was
+  analysed in r24.
 - The extra bench answers the review's survivors of the clear, and tests a
   clear cut by a register reset and accesses in the first cycle after each
   reset. Count bit 15 stuck at 0 still survives: it needs 32,768 clipped
