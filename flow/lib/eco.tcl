@@ -487,6 +487,41 @@ proc eco_changed_nets {snapshot} {
   return [dict values $changed]
 }
 
+# Remove cells that an edit added and left driving nothing
+# A rebuffering move that stops part way can leave its new buffer with no
+# net on either pin (wire8982 on the top, run r24). A new cell that drives a
+# net with an input left open is an error.
+proc eco_remove_unconnected {snapshot} {
+  lassign $snapshot insts
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $insts [$inst getName]]} {
+      continue
+    }
+    set driving 0
+    set open 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        incr driving
+      } elseif {[$iterm isInputSignal] && $net eq "NULL"} {
+        incr open
+      }
+    }
+    set outputs [llength [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? 1 : [continue]}}]]
+    if {$outputs == 0 || ($driving > 0 && $open == 0)} {
+      continue
+    }
+    if {$driving > 0} {
+      eco_fail "new cell [$inst getName] drives a net with $open inputs open"
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  return $removed
+}
+
 # Remove the detailed wiring of nets, so that the router routes them again
 proc eco_unroute {nets} {
   set count 0
@@ -533,14 +568,29 @@ proc eco_detailed_route {log args} {
 }
 
 # Nets with a pin over its slew or capacitance limit
+# The timer rounds a capacitance miss under 1 fF to zero and does not list
+# it as a violator, while sign-off does: the pingpong buffer's A_DOUT[10]
+# read 64.47 fF here and failed sign-off at 64.31 fF against 64 fF (run r24).
+# Capacitance is therefore taken from the full listing, and a pin within 3%
+# of its limit counts as over it.
 proc eco_limit_nets {} {
-  with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
-  set nets [dict create]
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set pins {}
   foreach line [split $report \n] {
-    if {![string match *VIOLATED* $line]} {
-      continue
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
     }
-    set pin [get_pins -quiet [lindex $line 0]]
+  }
+  with_output_to_variable report {report_check_types -max_capacitance -max_count 1000 -digits 5}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> pin limit - slack]
+        && $slack < 0.03 * $limit} {
+      lappend pins $pin
+    }
+  }
+  set nets [dict create]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       continue
     }

@@ -136,6 +136,7 @@ if {[catch {repair_timing_helper -setup} message]} {
   puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
   repair_timing_helper -setup -skip_buffering
 }
+puts "removed [eco_remove_unconnected $snapshot] new cells that drive nothing"
 repair_timing_helper -hold
 
 # Legalize only what the edits moved, with diodes at the channels
