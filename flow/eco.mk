@@ -26,8 +26,19 @@ eco_power_run = signoff run signoff/$(1)_125.toml -D stage=base --only power,par
 # database.
 eco_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=$(ECO_VARIANT) \
-  NUM_CORES=$(ROUTE_CORES) $(eco_views_$(1))
+  NUM_CORES=$(ROUTE_CORES) $(eco_views_$(1)) $(eco_libraries_$(1))
 eco_views_ssp_top = CHANNEL_VIEWS=$(CURDIR)/$(channel_final_views)
+
+# Time the channel's ECO on the kit's own slow Liberty
+# The kit holds revision 0.1.4 of the cells, a few percent slower at the slow
+# corner than the platform's 0.1.3, which sign-off reads. Flat timing on
+# 0.1.4 found the interpolator's range sums 0.107 ns short (run r24), so the
+# channel's repair meets its margins on the slower revision, which covers
+# both. The fast corner keeps the platform's views.
+kit_slow_cells = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+channel_slow_macros = $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+eco_libraries_ssp_channel = SLOW_LIB_FILES="$(kit_slow_cells) $(channel_slow_macros)"
 
 # Run a step of the level's ECO script: level, step, log name, settings
 eco_step = $(call eco_orfs,$(1)) RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco.tcl ECO_STEP=$(2) \

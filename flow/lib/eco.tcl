@@ -1296,3 +1296,142 @@ proc eco_report_spots {path stem report} {
   }
   close $stream
 }
+
+# Clock latency of every register and memory clock pin of one clock
+# A path tag names the edge that the path started from, so a falling-edge
+# register counts from the falling edge. The latest arrival over the loaded
+# corners is kept, which is the slow corner's.
+proc eco_clock_latencies {clock_name} {
+  sta::find_timing
+  set clock [sta::find_clock $clock_name]
+  set latencies [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    set latest ""
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> name mark] || $name ne $clock_name} {
+        continue
+      }
+      set origin [$clock time [expr {$mark eq "^" ? "rise" : "fall"}]]
+      set latency [sta::time_sta_ui [expr {[$path arrival] - $origin}]]
+      if {$latest eq "" || $latency > $latest} {
+        set latest $latency
+      }
+    }
+    $paths finish
+    if {$latest ne ""} {
+      dict set latencies [get_full_name $pin] $latest
+    }
+  }
+  return $latencies
+}
+
+# Buffer that drives a clock pin, past a register's own clock inverter
+proc eco_clock_leaf {iterm} {
+  set driver [eco_clock_driver [$iterm getNet]]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set cell [get_lib_cells -of_objects [get_cells [$driver getName]]]
+  if {[get_property $cell is_inverter] && [llength [[[$driver findITerm Y] getNet] getITerms]] == 2} {
+    set driver [eco_clock_driver [[$driver findITerm A] getNet]]
+  }
+  return $driver
+}
+
+proc eco_clock_driver {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Narrow the spread of a clock's arrivals to a target skew
+# The tree builder hangs some leaf buffers on a parent far across the block
+# and some registers directly on an inner tree net. In the channel at 8.0 ns
+# the SRAM input registers beside the macros arrived up to 0.73 ns after
+# the earliest registers, against 0.6 ns of skew (run r24). A late leaf
+# buffer is moved from its parent's net to its grandparent's, one stage
+# earlier, where that net has room under the fanout limit. Once no late
+# leaf can move, the registers that are too early get one buffer for each
+# clock net that drives them. Every round is timed again, with the changed nets on
+# their placement estimates.
+proc eco_balance_clock {clock_name target fanout_limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved {}
+  for {set round 1} {$round <= 5} {incr round} {
+    set latencies [eco_clock_latencies $clock_name]
+    set values [lsort -real [dict values $latencies]]
+    set early [lindex $values 0]
+    set late [lindex $values end]
+    puts [format "clock balance round %d: %d pins from %.3f to %.3f ns, skew %.3f ns" \
+      $round [llength $values] $early $late [expr {$late - $early}]]
+    if {$late - $early <= $target || $round == 5} {
+      break
+    }
+
+    # Move late leaves one stage up
+    set count 0
+    dict for {pin latency} $latencies {
+      if {$latency <= $early + $target} {
+        continue
+      }
+      set leaf [eco_clock_leaf [sta::sta_to_db_pin [get_pins $pin]]]
+      if {$leaf eq "NULL" || [$leaf getName] in $moved || [$leaf findITerm A] eq "NULL"} {
+        continue
+      }
+      set input [$leaf findITerm A]
+      set parent [eco_clock_driver [$input getNet]]
+      if {$parent eq "NULL" || [$parent findITerm A] eq "NULL"} {
+        continue
+      }
+      set grandparent_net [[$parent findITerm A] getNet]
+      set grandparent [eco_clock_driver $grandparent_net]
+      if {$grandparent eq "NULL" || [[$grandparent getMaster] isBlock] ||
+          [llength [$grandparent_net getITerms]] > $fanout_limit} {
+        continue
+      }
+      $input disconnect
+      $input connect $grandparent_net
+      lappend moved [$leaf getName]
+      incr count
+    }
+    if {$count > 0} {
+      puts "moved $count late leaf buffers one stage up"
+      continue
+    }
+
+    # Delay early registers by one buffer for each clock net
+    set groups [dict create]
+    dict for {pin latency} $latencies {
+      if {$latency < $late - $target} {
+        set sta_pin [get_pins $pin]
+        dict lappend groups [get_full_name [get_nets -of_objects $sta_pin]] $sta_pin
+      }
+    }
+    dict for {net pins} $groups {
+      set x 0
+      set y 0
+      foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+        set x [expr {$x + double($pin_x) / $dbu / [llength $pins]}]
+        set y [expr {$y + double($pin_y) / $dbu / [llength $pins]}]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pins -location [list $x $y] \
+        -buffer_name clkbuf_balance_
+      incr count
+    }
+    puts "gave $count groups of early clock pins a buffer"
+    if {$count == 0} {
+      break
+    }
+  }
+  return [expr {$late - $early}]
+}

@@ -94,6 +94,11 @@ puts "unrouted [eco_unroute $covered] nets under the new supply shapes"
 est::set_parasitics_src placement
 repair_design_helper
 
+# Balance the register clock tree
+# The 0.5 ns target leaves 0.1 ns of the 0.6 ns skew to the flat reading,
+# which takes each pin at the midpoint of its early and late arrival.
+eco_balance_clock core_clk 0.5 8
+
 # Repair again with the model held to half of each limit
 # The resizer judges a wire by the estimate of rc.tcl, which reads some long
 # routed nets well below their extracted load. An existing net can then pass
@@ -111,7 +116,16 @@ foreach net [concat [eco_limit_nets] [eco_changed_signal_nets $snapshot]] {
 # that the edits have changed so far lose their wires first, so that the
 # estimates stay with placement.
 puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
-repair_timing_helper -setup
+
+# Finish by sizing if rebuffering stops
+# Rebuffering a routed net from its global route can stop when a pin has
+# moved off its segments (GRT-0703, the top at 8.0 ns in run r24).
+if {[catch {repair_timing_helper -setup} message]} {
+  puts "setup repair stopped ($message), going on without buffering"
+  puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
+  repair_timing_helper -setup -skip_buffering
+}
+puts "removed [eco_remove_unconnected $snapshot] new cells that drive nothing"
 repair_timing_helper -hold
 
 # Legalize only what the edits moved
