@@ -737,6 +737,7 @@ proc eco_repair_extracted {log_stem route_args setup_target hold_target} {
     }
     if {$hold < $hold_target} {
       repair_timing -hold -hold_margin [expr {$hold_target + 0.02}] -verbose
+      puts "gave [eco_mend_hold $hold_target] hold endpoints a delay cell"
     }
 
     # Legalize, reroute and repair antennas
@@ -750,6 +751,33 @@ proc eco_repair_extracted {log_stem route_args setup_target hold_target} {
       eco_detailed_route $::env(LOG_DIR)/${log_stem}_${round}_antenna_$antenna_round.log {*}$route_args
     }
   }
+}
+
+# Delay the hold endpoints that the repair leaves
+# repair_timing -hold can stop with an endpoint short of its margin
+# (RSZ-0064). On the channel at 8.0 ns a scan input stayed 0.037 ns under
+# zero through two rounds once the clock tree was balanced (run r25). Each
+# such pin with setup slack to spare gets a delay cell of its own.
+proc eco_mend_hold {target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set names [lmap path_end [find_timing_paths -path_delay min -group_path_count 100 -slack_max $target] {
+    get_full_name [get_property $path_end endpoint]
+  }]
+  foreach name [lsort -unique $names] {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] < 1.0} {
+      puts "left the hold endpoint [get_full_name $pin] with [get_property $pin slack_max] ns of setup slack"
+      continue
+    }
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_full_name [get_nets -of_objects $pin]] \
+      -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_mend_
+    incr count
+  }
+  return $count
 }
 
 # Legalize only the cells that an edit added, moved or resized
