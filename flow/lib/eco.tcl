@@ -1463,3 +1463,38 @@ proc eco_balance_clock {clock_name target fanout_limit} {
   }
   return [expr {$late - $early}]
 }
+
+# Give a register short of setup a later clock
+# The interpolator's range sums end on registers whose own outputs have over
+# 5 ns to spare, and their incoming paths missed by 0.107 ns on the kit's
+# Liberty 0.1.4 (run r24). Such a register gets a buffer on its clock pin
+# where its outgoing setup slack, its incoming hold slack and the clock's
+# spread leave room for the buffer's delay.
+proc eco_skew_for_setup {clock_name target latest} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set latencies [eco_clock_latencies $clock_name]
+  set names [lmap path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max $target] {
+    get_full_name [get_property $path_end endpoint]
+  }]
+  set count 0
+  foreach name [lsort -unique $names] {
+    set pin [get_pins $name]
+    set cell [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "name==CLK"]
+    set output [get_pins -quiet -of_objects $cell -filter "name==Q"]
+    if {$clock_pin eq "" || $output eq "" || ![dict exists $latencies [get_full_name $clock_pin]]} {
+      continue
+    }
+    if {[get_property $output slack_max] < 1.0 || [get_property $pin slack_min] < 0.3 ||
+        [dict get $latencies [get_full_name $clock_pin]] + 0.2 > $latest} {
+      continue
+    }
+    lassign [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name [get_nets -of_objects $clock_pin]] \
+      -load_pins $clock_pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkbuf_skew_
+    incr count
+  }
+  return $count
+}

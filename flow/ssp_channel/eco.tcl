@@ -99,6 +99,10 @@ repair_design_helper
 # which takes each pin at the midpoint of its early and late arrival.
 eco_balance_clock core_clk 0.5 8
 
+# Give registers short of setup a later clock, within the balanced spread
+set latest [tcl::mathfunc::max {*}[dict values [eco_clock_latencies core_clk]]]
+puts "gave [eco_skew_for_setup core_clk 0.2 $latest] registers short of setup a later clock"
+
 # Repair again with the model held to half of each limit
 # The resizer judges a wire by the estimate of rc.tcl, which reads some long
 # routed nets well below their extracted load. An existing net can then pass
