@@ -1,7 +1,6 @@
 # Channel ECO
 
 source [file join [file dirname [info script]] .. lib eco.tcl]
-source [file join [file dirname [info script]] .. lib chains.tcl]
 
 # Hot-spot rule
 # The channel's share of the drop budget is 8.4 mV at the workload's power.
@@ -122,23 +121,12 @@ foreach net [concat [eco_limit_nets] [eco_changed_signal_nets $snapshot]] {
 # estimates stay with placement.
 puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
 
-# Finish by sizing if rebuffering stops
-# Rebuffering a routed net from its global route can stop when a pin has
-# moved off its segments (GRT-0703, the top at 8.0 ns in run r24).
-if {[catch {repair_timing_helper -setup} message]} {
-  puts "setup repair stopped ($message), going on without buffering"
-  puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
-  repair_timing_helper -setup -skip_buffering
-}
-puts "removed [eco_remove_unconnected $snapshot] new cells that drive nothing"
-
-# Undo buffer chains, then size without new buffers
-# The channel's first repair on 0.1.4 strung 60 rebuffer cells on the
-# interpolator's range sum and left it 1.59 ns short once routed (run r25).
-if {[remove_buffer_chains 4] > 0} {
-  puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
-  repair_timing_helper -setup -skip_buffering
-}
+# Repair setup by sizing alone
+# Rebuffering on 0.1.4 strung 424 rebuffer cells in chains of four or more,
+# 60 of them on the interpolator's range sum, which read -1.06 ns once
+# routed, and removing the chains with global routing open stopped on
+# GRT-0703 (run r25). The later clocks above serve those paths instead.
+repair_timing_helper -setup -skip_buffering
 repair_timing_helper -hold
 
 # Legalize only what the edits moved

@@ -1,7 +1,6 @@
 # Top ECO
 
 source [file join [file dirname [info script]] .. lib eco.tcl]
-source [file join [file dirname [info script]] .. lib chains.tcl]
 
 # Hot-spot rule
 # The top's share of the drop budget is 10.8 mV at the workload's power.
@@ -138,14 +137,6 @@ if {[catch {repair_timing_helper -setup} message]} {
   repair_timing_helper -setup -skip_buffering
 }
 puts "removed [eco_remove_unconnected $snapshot] new cells that drive nothing"
-
-# Undo buffer chains, then size without new buffers
-# The channel's first repair on 0.1.4 strung 60 rebuffer cells on the
-# interpolator's range sum and left it 1.59 ns short once routed (run r25).
-if {[remove_buffer_chains 4] > 0} {
-  puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
-  repair_timing_helper -setup -skip_buffering
-}
 repair_timing_helper -hold
 
 # Legalize only what the edits moved, with diodes at the channels
