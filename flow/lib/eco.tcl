@@ -487,37 +487,37 @@ proc eco_changed_nets {snapshot} {
   return [dict values $changed]
 }
 
-# Remove cells that an edit added and left driving nothing
-# A rebuffering move that stops part way can leave its new buffer with no
-# net on either pin (wire8982 on the top, run r24). A new cell that drives a
-# net with an input left open is an error.
+# Remove cells that an edit left without any signal connection
+# A rebuffering move that stops part way can leave a buffer with no net on
+# either pin (wire8982 on the top, runs r24 and r25, a buffer of the routed
+# database). Any cell whose signal pins are all open is removed. A new cell
+# that drives a net with an input left open is an error.
 proc eco_remove_unconnected {snapshot} {
   lassign $snapshot insts
   set block [ord::get_db_block]
   set removed 0
   foreach inst [$block getInsts] {
-    if {[dict exists $insts [$inst getName]]} {
-      continue
-    }
+    set signals 0
     set driving 0
     set open 0
     foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] && ![$iterm isInputSignal]} {
+        continue
+      }
+      incr signals
       set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL"} {
-        incr driving
-      } elseif {[$iterm isInputSignal] && $net eq "NULL"} {
+      if {$net eq "NULL"} {
         incr open
+      } elseif {[$iterm isOutputSignal]} {
+        incr driving
       }
     }
-    set outputs [llength [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? 1 : [continue]}}]]
-    if {$outputs == 0 || ($driving > 0 && $open == 0)} {
-      continue
-    }
-    if {$driving > 0} {
+    if {$signals > 0 && $open == $signals} {
+      odb::dbInst_destroy $inst
+      incr removed
+    } elseif {$driving > 0 && $open > 0 && ![dict exists $insts [$inst getName]]} {
       eco_fail "new cell [$inst getName] drives a net with $open inputs open"
     }
-    odb::dbInst_destroy $inst
-    incr removed
   }
   return $removed
 }
