@@ -299,6 +299,16 @@ channel branches and the top's own registers. ``reg_clk`` is balanced against
 ``core_clk`` at the registers where the two domains meet. The project's own
 scripts measure skew and insertion flat across both levels.
 
+The tree builder leaves some of the channel's leaf buffers on parents far
+across the block, so the channel's ECO balances the register tree to 0.5 ns
+at the slow corner, which leaves 0.1 ns for the flat reading. A late leaf
+buffer moves one stage up the tree, and early registers get one extra buffer
+for each clock net. A register whose incoming paths are short of setup, and
+whose own outputs have more than 1 ns to spare, gets a buffer on its clock pin
+within that spread. The channel's ECO times its slow corner with the kit's
+Liberty 0.1.4, which is slower than the platform's 0.1.3 that sign-off reads,
+so that flat timing meets both revisions.
+
 The top does not leave ``core_clk`` to the tree builder. A trunk of
 ``sg13g2_buf_16`` runs from the clock multiplexer beside the west pin along
 the top row of the strip to the centre of the die, and an H runs from there

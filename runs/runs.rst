@@ -89,3 +89,6 @@ r24    top at 8.0 ns               sign-off     +0.31     0.00      +0.07     0 
   stopped before sign-off, with the fix that the next one took.
 - `r24 <r24_release_run.rst>`_, release 1.2 from a clean checkout: the
   channel signed off at both grades, the top failing two items of sign-off.
+- `r25 <r25_release_run.rst>`_, the channel's clock balanced and repaired on
+  Liberty 0.1.4 in its ECO, the top's capacitance miss mended: the channel
+  signed off at both grades and released, the top open on one undriven pin.
