@@ -699,8 +699,10 @@ proc eco_pull_macro_loads {nets} {
 # against 64 fF. Each round extracts the database as sign-off does, moves the
 # lone buffer of a macro output that is over its limit to the pin, repairs
 # the nets over a limit with half of each limit as margin, and repairs setup
-# and hold past their targets, until a round finds nothing to repair.
-proc eco_repair_extracted {log_stem route_args setup_target hold_target} {
+# and hold past their targets, until a round finds nothing to repair. Given a
+# clock, a round first gives the registers short of setup on the extracted
+# wiring a later clock, as eco_skew_for_setup below does before routing.
+proc eco_repair_extracted {log_stem route_args setup_target hold_target {skew_clock ""}} {
   for {set round 1} {$round <= 4} {incr round} {
     eco_read_extracted $::env(RESULTS_DIR)
     set nets [eco_signal_limit_nets]
@@ -731,6 +733,10 @@ proc eco_repair_extracted {log_stem route_args setup_target hold_target} {
     # once a resized pin had left the net's guides (RSZ-0074, runs r21 and
     # r24), so this repair only sizes and swaps.
     puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
+    if {$skew_clock ne "" && $setup < $setup_target} {
+      set latest [tcl::mathfunc::max {*}[dict values [eco_clock_latencies $skew_clock]]]
+      puts "gave [eco_skew_for_setup $skew_clock [expr {$setup_target + 0.1}] $latest] registers short of setup a later clock"
+    }
     if {$setup < $setup_target} {
       repair_timing -setup -setup_margin [expr {$setup_target + 0.2}] -repair_tns 100 -skip_gate_cloning \
         -skip_buffer_removal -skip_buffering -verbose
@@ -1469,32 +1475,43 @@ proc eco_balance_clock {clock_name target fanout_limit} {
 # 5 ns to spare, and their incoming paths missed by 0.107 ns on the kit's
 # Liberty 0.1.4 (run r24). Such a register gets a buffer on its clock pin
 # where its outgoing setup slack, its incoming hold slack and the clock's
-# spread leave room for the buffer's delay.
-proc eco_skew_for_setup {clock_name target latest} {
+# spread leave room for the buffer's delay. With one pass at 0.2 ns the sums
+# still read -0.037 ns in flat timing on 0.1.4 (run r25), so the registers
+# are timed again after each pass, and one still short gets a further buffer,
+# up to three passes.
+proc eco_skew_for_setup {clock_name target latest {passes 3}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set latencies [eco_clock_latencies $clock_name]
-  set names [lmap path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max $target] {
-    get_full_name [get_property $path_end endpoint]
-  }]
-  set count 0
-  foreach name [lsort -unique $names] {
-    set pin [get_pins $name]
-    set cell [get_cells -of_objects $pin]
-    set clock_pin [get_pins -quiet -of_objects $cell -filter "name==CLK"]
-    set output [get_pins -quiet -of_objects $cell -filter "name==Q"]
-    if {$clock_pin eq "" || $output eq "" || ![dict exists $latencies [get_full_name $clock_pin]]} {
-      continue
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set latencies [eco_clock_latencies $clock_name]
+    set names [lmap path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max $target] {
+      get_full_name [get_property $path_end endpoint]
+    }]
+    set count 0
+    foreach name [lsort -unique $names] {
+      set pin [get_pins $name]
+      set cell [get_cells -of_objects $pin]
+      set clock_pin [get_pins -quiet -of_objects $cell -filter "name==CLK"]
+      set output [get_pins -quiet -of_objects $cell -filter "name==Q"]
+      if {$clock_pin eq "" || $output eq "" || ![dict exists $latencies [get_full_name $clock_pin]]} {
+        continue
+      }
+      if {[get_property $output slack_max] < 1.0 || [get_property $pin slack_min] < 0.3 ||
+          [dict get $latencies [get_full_name $clock_pin]] + 0.2 > $latest} {
+        continue
+      }
+      lassign [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name [get_nets -of_objects $clock_pin]] \
+        -load_pins $clock_pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_skew_
+      incr count
     }
-    if {[get_property $output slack_max] < 1.0 || [get_property $pin slack_min] < 0.3 ||
-        [dict get $latencies [get_full_name $clock_pin]] + 0.2 > $latest} {
-      continue
+    puts "skew pass $pass: gave $count registers short of setup a later clock"
+    incr total $count
+    if {$count == 0} {
+      break
     }
-    lassign [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name [get_nets -of_objects $clock_pin]] \
-      -load_pins $clock_pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clkbuf_skew_
-    incr count
   }
-  return $count
+  return $total
 }

@@ -95,13 +95,16 @@ est::set_parasitics_src placement
 repair_design_helper
 
 # Balance the register clock tree
-# The 0.5 ns target leaves 0.1 ns of the 0.6 ns skew to the flat reading,
-# which takes each pin at the midpoint of its early and late arrival.
-eco_balance_clock core_clk 0.5 8
+# The flat reading of the channel's skew came out 0.118 ns above the ECO's
+# own figure (0.617 against 0.499 ns, run r25), so the target of 0.45 ns
+# leaves it about 0.03 ns under the 0.6 ns limit.
+eco_balance_clock core_clk 0.45 8
 
 # Give registers short of setup a later clock, within the balanced spread
+# The target of 0.3 ns covers the ECO's own estimate error on the new nets;
+# the extracted rounds below repeat the step on the routed wiring.
 set latest [tcl::mathfunc::max {*}[dict values [eco_clock_latencies core_clk]]]
-puts "gave [eco_skew_for_setup core_clk 0.2 $latest] registers short of setup a later clock"
+puts "gave [eco_skew_for_setup core_clk 0.3 $latest] registers short of setup a later clock"
 
 # Repair again with the model held to half of each limit
 # The resizer judges a wire by the estimate of rc.tcl, which reads some long
@@ -145,7 +148,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 }
 
 # Repair on the extracted wiring
-eco_repair_extracted eco_route_extracted $route_args 0.2 0.03
+eco_repair_extracted eco_route_extracted $route_args 0.2 0.03 core_clk
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
