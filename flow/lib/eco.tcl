@@ -702,13 +702,24 @@ proc eco_pull_macro_loads {nets} {
 # and hold past their targets, until a round finds nothing to repair. Given a
 # clock, a round first gives the registers short of setup on the extracted
 # wiring a later clock, as eco_skew_for_setup below does before routing.
-proc eco_repair_extracted {log_stem route_args setup_target hold_target {skew_clock ""}} {
+# Given a spread target as well, a round whose clock arrivals spread wider
+# delays the early registers first. The balance before routing judges its
+# new clock nets by their placement estimate, which read the channel's
+# spread at 0.460 ns where its extracted wiring gave 0.709 ns (run r26).
+proc eco_repair_extracted {log_stem route_args setup_target hold_target {skew_clock ""} {spread_target ""}} {
   for {set round 1} {$round <= 4} {incr round} {
     eco_read_extracted $::env(RESULTS_DIR)
     set nets [eco_signal_limit_nets]
     lassign [eco_timing_summary "round $round on the extracted wiring"] setup - hold
     puts "round $round: [llength $nets] signal nets over a limit on their extracted wiring"
-    if {[llength $nets] == 0 && $setup >= $setup_target && $hold >= $hold_target} {
+    set spread 0.0
+    if {$spread_target ne ""} {
+      set values [lsort -real [dict values [eco_clock_latencies $skew_clock]]]
+      set spread [expr {[lindex $values end] - [lindex $values 0]}]
+      puts [format "round %d: %s spread %.3f ns on the extracted wiring" $round $skew_clock $spread]
+    }
+    if {[llength $nets] == 0 && $setup >= $setup_target && $hold >= $hold_target &&
+        ($spread_target eq "" || $spread <= $spread_target)} {
       return
     }
     if {$round == 4} {
@@ -733,6 +744,9 @@ proc eco_repair_extracted {log_stem route_args setup_target hold_target {skew_cl
     # once a resized pin had left the net's guides (RSZ-0074, runs r21 and
     # r24), so this repair only sizes and swaps.
     puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
+    if {$spread_target ne "" && $spread > $spread_target} {
+      eco_balance_clock $skew_clock $spread_target 8 2 0
+    }
     if {$skew_clock ne "" && $setup < $setup_target} {
       set latest [tcl::mathfunc::max {*}[dict values [eco_clock_latencies $skew_clock]]]
       puts "gave [eco_skew_for_setup $skew_clock [expr {$setup_target + 0.1}] $latest] registers short of setup a later clock"
@@ -1393,27 +1407,31 @@ proc eco_clock_driver {net} {
 # the earliest registers, against 0.6 ns of skew (run r24). A late leaf
 # buffer is moved from its parent's net to its grandparent's, one stage
 # earlier, where that net has room under the fanout limit. Once no late
-# leaf can move, the registers that are too early get one buffer for each
-# clock net that drives them. Every round is timed again, with the changed nets on
-# their placement estimates.
-proc eco_balance_clock {clock_name target fanout_limit} {
+# leaf can move, or where leaves are not to move, the registers that are too
+# early get one buffer for each clock net that drives them. Every round is
+# timed again, with the changed nets on their placement estimates.
+proc eco_balance_clock {clock_name target fanout_limit {rounds 5} {move_leaves 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set moved {}
-  for {set round 1} {$round <= 5} {incr round} {
+  for {set round 1} {$round <= $rounds} {incr round} {
     set latencies [eco_clock_latencies $clock_name]
     set values [lsort -real [dict values $latencies]]
     set early [lindex $values 0]
     set late [lindex $values end]
     puts [format "clock balance round %d: %d pins from %.3f to %.3f ns, skew %.3f ns" \
       $round [llength $values] $early $late [expr {$late - $early}]]
-    if {$late - $early <= $target || $round == 5} {
+    if {$late - $early <= $target || $round == $rounds} {
       break
     }
 
     # Move late leaves one stage up
     set count 0
-    dict for {pin latency} $latencies {
+    set candidates [dict create]
+    if {$move_leaves} {
+      set candidates $latencies
+    }
+    dict for {pin latency} $candidates {
       if {$latency <= $early + $target} {
         continue
       }

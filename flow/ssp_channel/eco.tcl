@@ -95,10 +95,11 @@ est::set_parasitics_src placement
 repair_design_helper
 
 # Balance the register clock tree
-# The flat reading of the channel's skew came out 0.118 ns above the ECO's
-# own figure (0.617 against 0.499 ns, run r25), so the target of 0.45 ns
-# leaves it about 0.03 ns under the 0.6 ns limit.
-eco_balance_clock core_clk 0.45 8
+# The new clock nets are judged by their placement estimate here, so this
+# balance is coarse, and the repair on the extracted wiring below takes the
+# spread to its target. A target of 0.45 ns here gave 726 buffers and an
+# estimate of 0.460 ns, and the routed channel read 0.709 ns (run r26).
+eco_balance_clock core_clk 0.5 8
 
 # Give registers short of setup a later clock, within the balanced spread
 # The target of 0.3 ns covers the ECO's own estimate error on the new nets;
@@ -148,7 +149,10 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 }
 
 # Repair on the extracted wiring
-eco_repair_extracted eco_route_extracted $route_args 0.2 0.03 core_clk
+# The spread is read on the latest arrival at the kit's slower Liberty, which
+# stands above the flat check's midpoint on the platform's views, so 0.55 ns
+# here keeps the flat reading under the 0.6 ns limit.
+eco_repair_extracted eco_route_extracted $route_args 0.2 0.03 core_clk 0.55
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
