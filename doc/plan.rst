@@ -300,12 +300,19 @@ channel branches and the top's own registers. ``reg_clk`` is balanced against
 scripts measure skew and insertion flat across both levels.
 
 The tree builder leaves some of the channel's leaf buffers on parents far
-across the block, so the channel's ECO balances the register tree to 0.5 ns
-at the slow corner, which leaves 0.1 ns for the flat reading. A late leaf
-buffer moves one stage up the tree, and early registers get one extra buffer
-for each clock net. A register whose incoming paths are short of setup, and
-whose own outputs have more than 1 ns to spare, gets a buffer on its clock pin
-within that spread. The channel's ECO times its slow corner with the kit's
+across the block, so the channel's ECO balances the register tree. Before
+routing, a late leaf buffer moves one stage up the tree, and early registers
+get one extra buffer for each clock net, to a spread of 0.5 ns at the slow
+corner. That step judges its new clock nets by their placement estimate,
+which read the spread 0.25 ns narrow (run r26), so each repair round on the
+extracted wiring measures the spread again and delays the early registers
+while it stands over 0.55 ns. The ECO reads the latest arrival on Liberty
+0.1.4, which stands above the flat check's midpoint of early and late arrival
+on 0.1.3 (0.550 against 0.520 ns on the channel of run r27). The rest of the
+0.6 ns is left for the flat reading. A register whose incoming paths are
+short of setup, and whose own outputs have more than 1 ns to spare, gets a
+buffer on its clock pin within that spread, and up to three in turn before
+routing and in each repair round. The channel's ECO times its slow corner with the kit's
 Liberty 0.1.4, which is slower than the platform's 0.1.3 that sign-off reads,
 so that flat timing meets both revisions.
 
