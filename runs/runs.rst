@@ -45,6 +45,11 @@ r22    top, registers at pins      global rt.                                 11
 r23    top, 150 µm column          global rt.                                 256
 r24    channel at 8.0 ns           sign-off     +0.16     0.00      +0.07     0         0      617,000
 r24    top at 8.0 ns               sign-off     +0.31     0.00      +0.07     0         0
+r25    channel, clock balanced     sign-off     +0.24     0.00      +0.04     0         0      620,000
+r25    top at 8.0 ns               sign-off     +0.24     0.00      +0.07     0         0
+r26    channel, balance at 0.45    sign-off     +0.24     0.00      +0.05     0         0      631,000
+r27    channel, balance extracted  sign-off     +0.24     0.00      +0.05     0         0      624,000
+r27    top at 8.0 ns               sign-off     +0.29     0.00      +0.07     0         0      541,000
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 - `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.
@@ -92,3 +97,7 @@ r24    top at 8.0 ns               sign-off     +0.31     0.00      +0.07     0 
 - `r25 <r25_release_run.rst>`_, the channel's clock balanced and repaired on
   Liberty 0.1.4 in its ECO, the top's capacitance miss mended: the channel
   signed off at both grades and released, the top open on one undriven pin.
+- `r26 <r26_channel_balance.rst>`_, the channel's clock balanced before
+  routing to 0.45 ns on estimates that read its spread 0.25 ns narrow.
+- `r27 <r27_release_run.rst>`_, the channel's clock balanced on its
+  extracted wiring: release 1.2 signed off at both levels and both grades.

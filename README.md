@@ -9,7 +9,7 @@ composite profile to the waveform convolution engine. It is built in IHP
 SG13G2 at 125 MHz, as one channel partition (`ssp_channel`) hardened once and
 placed four times under the top (`ssp_top`), with 19 SRAM macros.
 
-![Channel partition, release 1.2 (run r25): the SRAM banks (blue) and the logic cells (magenta)](runs/ssp_channel_final.png)
+![Channel partition, release 1.2 (run r27): the SRAM banks (blue) and the logic cells (magenta)](runs/ssp_channel_final.png)
 
 Release 1.2 is the same block for a 2.0 GS/s converter: `core_clk` at
 125 MHz (8.0 ns), `reg_clk` at 62.5 MHz and `scan_clk` at 25 MHz, in release
@@ -18,21 +18,19 @@ register map and `ID` (0x5353_5002). Software sees no difference. The same
 final databases are also judged at 115 MHz with release 1.0's limits, so the
 block drops into either grade's slot.
 
-Release 1.2 is **not signed off**. Run r25, a `make signoff` on a clean
-clone of `84ec744` that kept r24's routed databases and ran both ECOs
-again, signed off the channel at both grades (SIGNOFF PASS for
-`ssp_channel_125` and `ssp_channel`, and for `ssp_channel_125 --release`;
-setup +0.237 ns and hold +0.043 ns at 125 MHz). The top met timing in every
-mode at both grades (setup +0.239 ns at 8.0 ns and +0.771 ns at 8.695 ns,
-hold +0.069 ns) and its capacitance miss of r24 is gone, but `ssp_top_125`
-and `ssp_top` stay open on one buffer (`wire8982`) that the top's ECO left
-with no net on either pin. Its electrical check fails only on the stale
-pending row of that pin, now removed. The fix, which removes any cell with
-every signal pin open, is committed (`f3b453f`) and has not yet run in a
-full ECO. The project's flat checks read 0.617 ns of skew inside a channel
-at the slow corner against 0.6 ns, and -0.037 ns of setup on the kit's
-Liberty 0.1.4. Every open item stands in `tb/pending` or below. Release 1.2
-is not tagged.
+Release 1.2 is signed off. Run r27, a `make signoff` on a clone of
+`d192cd3` that kept r24's routed databases and ran both ECOs again, gave
+SIGNOFF PASS for `ssp_channel_125`, `ssp_channel`, `ssp_top_125` and
+`ssp_top` on the same databases, and `signoff run --release` passed for
+`ssp_channel_125` and `ssp_top_125`. The channel closed at +0.237 ns of setup
+and +0.049 ns of hold at 125 MHz, the top at +0.292 ns and +0.069 ns. The
+project's scripts passed on those databases: scan shift through every chain,
+flat timing on the platform's Liberty 0.1.3, the flat clock tree (0.583 ns of
+skew inside a channel against 0.6 ns), utilization and the combined IR drop.
+Two items of the release stay open. Flat timing on the kit's Liberty 0.1.4,
+the second figure, still misses setup by 0.033 ns on the interpolator's range
+sums after three attempts, and the kit's extra-rules DRC has not finished on
+the top's final GDS. Release 1.2 is therefore not yet tagged.
 
 Release 1.1 is tag `v1.1` (commit `dcfeb10`, run r19) and release 1.0 is
 tag `v1.0` (commit `747ac5e`, run r17). Their figures stay in
@@ -63,35 +61,35 @@ back, because sign-off's RTL check could not match it (runs r20 and r22).
 | top database | release 1.0's top with the clip status ECO | rebuilt from the RTL at 8.0 ns |
 | channel database | release 1.0's | rebuilt from the same RTL at 8.0 ns |
 | flow | | repair buffer chains removed, cells moved off the macros before legalization, the channel's SRAM registers placed at their pins, the flow's asynchronous input delays counted from the clock, the channel's `scan_en` setup left to shift mode |
-| ECO | | the channel's register tree balanced to 0.5 ns and registers short of setup given a later clock, the channel timed on the kit's Liberty 0.1.4, capacitance counted within 3% of its limit, leftover hold endpoints given a delay cell, cells with every signal pin open removed |
+| ECO | | the channel's register tree balanced before routing and again on its extracted wiring, registers short of setup given a later clock in up to three passes, the channel timed on the kit's Liberty 0.1.4, capacitance counted within 3% of its limit, leftover hold endpoints given a delay cell, cells with every signal pin open removed |
 | `CLIP` clear | edge not specified | acts on the core edge one core period after the write's `reg_clk` handshake edge, tested by an extra bench |
 | open items | `signoff/pending` | `tb/pending` |
 
 ## Targets and results
 
-Each figure names the run that made it, run r25 at commit `84ec744` (see
-[runs/r25_release_run.rst](runs/r25_release_run.rst)).
+Each figure names the run that made it, run r27 at commit `d192cd3` (see
+[runs/r27_release_run.rst](runs/r27_release_run.rst)).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, slow corner | 8.0 ns (125 MHz), and 8.695 ns with release 1.0's limits | channel +0.237 / +0.911 ns; top +0.239 / +0.771 ns; flat +0.239 ns with Liberty 0.1.3 (sign-off's), -0.037 ns with the kit's 0.1.4 (second figure, TNS -0.245 ns) | met on 0.1.3; 0.1.4 misses |
-| hold, fast corner | 0.05 ns uncertainty | channel +0.043 ns, top +0.069 ns; flat +0.029 ns (0.1.3), +0.010 ns (0.1.4) | met |
-| electrical | Liberty limits | both levels clean (the top's check fails on a stale pending row) | met |
-| structure | no undriven net | top: `wire8982.A` undriven after the ECO | top open |
-| insertion, slow corner | at most 5.1 ns | 4.369 ns flat (`make clock-tree`) | met |
-| skew within a channel | 0.6 ns | 0.617 ns slow, 0.396 ns fast, flat | open |
-| skew across the block | 0.8 ns | 0.721 ns slow, 0.539 ns fast | met |
+| core clock, slow corner | 8.0 ns (125 MHz), and 8.695 ns with release 1.0's limits | channel +0.237 / +0.885 ns; top +0.292 / +0.764 ns; flat +0.258 ns with Liberty 0.1.3 (sign-off's), -0.033 ns with the kit's 0.1.4 (second figure, TNS -0.200 ns) | met on 0.1.3; 0.1.4 misses |
+| hold, fast corner | 0.05 ns uncertainty | channel +0.049 ns, top +0.069 ns; flat +0.021 ns (0.1.3), +0.013 ns (0.1.4) | met |
+| electrical | Liberty limits | both levels clean | met |
+| structure | no undriven net | both levels clean; the top's ECO removed the buffer `wire8982` that r25 left with no net on either pin | met |
+| insertion, slow corner | at most 5.1 ns | 4.365 ns flat (`make clock-tree`) | met |
+| skew within a channel | 0.6 ns | 0.583 ns slow, 0.408 ns fast, flat | met |
+| skew across the block | 0.8 ns | 0.717 ns slow, 0.551 ns fast | met |
 | channel utilization | 53% (52% to 54%) before the clock tree | 52.4% placed, 56.0% routed (`make utilization`) | met |
-| static IR drop | 0.7% channel, 0.9% top | channel 0.129%; top 0.286% (3.43 mV) | met |
-| combined IR, 1.25 x power | 2% (24 mV) per rail | VDD 6.11 mV, VSS 4.75 mV (`make ir-combined`) | met |
+| static IR drop | 0.7% channel, 0.9% top | channel 0.125%; top 0.287% (3.44 mV) | met |
+| combined IR, 1.25 x power | 2% (24 mV) per rail | VDD 6.11 mV, VSS 4.78 mV (`make ir-combined`) | met |
 | scan shift | every chain | channel 4 chains, top 20 chains (up to 1,071 cycles) | met |
 | throughput, M = 3 | at most 796 cycles a pulse | 772 cycles, 162 kHz at 125 MHz (`FIGURE pulse_cycles`) | met |
 | cycles from reset to ready | 266 (channel), 269 (top); 5,391 and 5,394 with BIST | the locked bench's `core_reset` and `mbist` runs pass | met |
 | mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | channel 27 of 30, 19 of 20, 100% and 100% | met |
 | DRC, LVS | clean | both levels clean with the kit's main rules | met |
-| stricter antenna deck | ratio up to 220 may stand | channel 2 gates at 201.75 and 200.52; top 13 gates, worst 219.10 | met |
-| hand-off | built in the release run | built from r25 (`make handoff HANDOFF_CHANNEL_RUN=r25 HANDOFF_TOP_RUN=r25`), with a top that is not signed off | open |
-| extra-rules DRC | once on the final GDS | not run on r25's GDS; r24's channel GDS passed (100 minutes), the top's run did not finish | open |
+| stricter antenna deck | ratio up to 220 may stand | channel none over 200; top 9 markers at four places, worst 219.10 | met |
+| hand-off | built in the release run | built from r27 (`make handoff HANDOFF_CHANNEL_RUN=r27 HANDOFF_TOP_RUN=r27`) | met |
+| extra-rules DRC | once on the final GDS | channel's GDS of r27 passed (126 minutes); the top's run had not finished at this record | open |
 
 Every miss stands in `tb/pending` with its figure and cause.
 
@@ -163,20 +161,22 @@ channel at eight threads.
 ## Known weaknesses
 
 - Flat timing across both levels passes on the platform's Liberty 0.1.3,
-  which sign-off reads (setup +0.239 ns, hold +0.029 ns in r25), but the
-  kit's later 0.1.4 reads setup -0.037 ns (TNS -0.245 ns) on the
+  which sign-off reads (setup +0.258 ns, hold +0.021 ns in r27), but the
+  kit's later 0.1.4 reads setup -0.033 ns (TNS -0.200 ns) on the
   interpolator's range sums, so release 1.2 still rests on the older
-  revision. Attempts: r24's repair on 0.1.3 (-0.107 ns), and r25's channel
-  ECO timed on 0.1.4 with later clocks at the short registers (-0.037 ns).
-  Its sizing ends about 0.06 ns short on 0.1.4, and rebuffering strung
-  chains that broke the path.
-- The flat clock tree reads 0.617 ns of skew inside each channel at the
-  slow corner, over the 0.6 ns target (r24: 0.758 ns). The channel's ECO
-  balances its own tree to 0.499 ns, and the flat reading adds 0.118 ns,
-  more than the 0.1 ns that the target leaves for it.
-- The channel's ECO gives 115 groups of early registers and 67 registers
-  short of setup an extra clock buffer, which cost the channel's hold
-  0.025 ns (+0.068 to +0.043 ns).
+  revision for those paths. Three attempts have missed it: r24's repair on
+  0.1.3 (-0.107 ns), r25's channel ECO timed on 0.1.4 with one later clock
+  at each short register (-0.037 ns), and r27's later clocks in passes,
+  also on the extracted wiring (-0.033 ns). The path runs from one
+  `slot_stage` register through about 0.9 ns of fan-out buffering into a
+  ripple sum of some 40 stages, with a `sg13g2_nand3_1` (the kit's only
+  size) on a 45 fF net. The registers at its end have reached the clock
+  spread that the balance allows, so the cure is a pipeline stage or a
+  faster adder in the RTL, which sign-off's RTL check must then match.
+- The channel's ECO adds about 200 clock buffers to balance its register
+  tree (115 groups before routing, 78 on the extracted wiring) and one to
+  three on the clocks of 246 registers short of setup. The channel's clock
+  power rose from 25.7 mW (r25) to 26.7 mW.
 - The extra bench answers the review's survivors of the clear, and tests a
   clear cut by a register reset and accesses in the first cycle after each
   reset. Count bit 15 stuck at 0 still survives: it needs 32,768 clipped
@@ -215,10 +215,11 @@ channel at eight threads.
   that every chain is connected and shifts on the right edges, not shift
   timing, and its expected shift counts come from the project's own tracer.
 - The stricter antenna deck, which does not count a driver that only a
-  higher metal joins, finds two gates on the channel's final GDS of r25, at
-  cumulative ratios of 201.75 (near x = 203 um, y = 807 um) and 200.52 (near
-  x = 1,237 um, y = 444 um), and 13 on the top's, the worst at 219.10 (near
-  x = 3,424 um, y = 1,070 um), against 200, within the 220 that may stand.
-  `signoff` and the kit's own deck pass them. The kit's extra-rules DRC
-  (`signoff/ssp_channel_extra.toml`, `signoff/ssp_top_extra.toml`) passed on
-  the channel's GDS of r24 in 100 minutes and was not run on r25's.
+  higher metal joins, finds no gate over 200 on the channel's final GDS of
+  r27, and 9 markers at four places on the top's, the worst at a cumulative
+  ratio of 219.10 (near x = 3,424 um, y = 1,070 um), against 200, within the
+  220 that may stand. `signoff` and the kit's own deck pass them. The kit's
+  extra-rules DRC (`signoff/ssp_channel_extra.toml`,
+  `signoff/ssp_top_extra.toml`) passed on the channel's GDS of r27 in
+  126 minutes. On the top's GDS it runs flat on one thread, and it had not
+  finished when this record was written.
