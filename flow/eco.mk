@@ -17,7 +17,12 @@ ECO_SIGNOFF_ssp_channel ?= $(BUILD)/signoff/ssp_channel_routed
 ECO_SIGNOFF_ssp_top ?= $(BUILD)/signoff/ssp_top_routed
 eco_signoff_ssp_channel = ECO_SIGNOFF=$(ECO_SIGNOFF_ssp_channel)
 eco_signoff_ssp_top = ECO_SIGNOFF=$(ECO_SIGNOFF_ssp_top) ECO_CHANNEL_SIGNOFF=$(ECO_SIGNOFF_ssp_channel)
-eco_power_run = signoff run signoff/$(1)_125.toml -D stage=base --only power,parasitics -j $(SIGNOFF_RUN_JOBS) \
+# The top's power run names the channel's routed run as the channels' run,
+# since that run stands before the top's ECO while the channel's sign-off
+# runs may still be going. The ECO sets the channels' power itself.
+eco_power_vars_ssp_top = -D channel_run=$(notdir $(ECO_SIGNOFF_ssp_channel))
+eco_power_run = signoff run signoff/$(1)_125.toml -D stage=base $(eco_power_vars_$(1)) --only power,parasitics \
+  -j $(SIGNOFF_RUN_JOBS) \
   --out $(ECO_SIGNOFF_$(1)) > $(BUILD)/signoff/$(1)_routed.log 2>&1 \
   || { tail -20 $(BUILD)/signoff/$(1)_routed.log; exit 1; }
 

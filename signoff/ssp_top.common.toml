@@ -57,11 +57,15 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # Hardened channel
+# Each copy counts with the power of the channel's sign-off run that each configuration names in
+# channel_run, the run of its own grade. Left to itself, sign-off takes the latest passing run on the same
+# GDS, which in run r28 was the 115 MHz one (59.08 mW against 64.21 mW) for the 125 MHz top.
 [[macro]]
 name = "ssp_channel"
 lef = "$channel/ssp_channel.lef"
 gds = "build/ssp_channel/results/ihp-sg13g2/ssp_channel/eco/6_final.gds"
 lib = { slow = "$channel/ssp_channel_slow.lib", typical = "$channel/ssp_channel_typ.lib", fast = "$channel/ssp_channel_fast.lib" }
+report = "build/signoff/$channel_run/report.json"
 
 # Asynchronous inputs
 [[crossing]]

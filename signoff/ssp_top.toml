@@ -3,6 +3,10 @@
 include = ["signoff/ssp_top.limits.toml", "signoff/ssp_top.common.toml"]
 design = "designs/ssp_top.json"
 
+# The channel's sign-off run of the same grade, whose power each copy counts with
+[vars]
+channel_run = "ssp_channel"
+
 # Modes
 [[mode]]
 name = "func"
