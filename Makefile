@@ -229,7 +229,7 @@ early = $(BUILD)/signoff/early
 
 .PHONY: ci ci-function ci-xcheck ci-layout
 ci:
-	$(MAKE) --no-print-directory -j4 --output-sync=target ci-function ci-xcheck ci-layout equiv-mutants
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci-function ci-xcheck ci-layout equiv-mutants extra-drc-cases
 	@echo "ci: all checks passed"
 
 ci-function:
@@ -292,3 +292,4 @@ include tests/scan/scan.mk
 include flow/handoff.mk
 include tests/equiv/equiv.mk
 include flow/eco.mk
+include flow/check/decks.mk
