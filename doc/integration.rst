@@ -4,39 +4,43 @@ Yellowthroat-SSP integration
 Yellowthroat-SSP is delivered as one hard block, ``ssp_top``, a strip of
 6,657.60 x 1,655.64 µm that holds four copies of the hardened channel
 ``ssp_channel`` along its north edge. You place it between the scenario
-processor to the north and the waveform convolution engine to the south. This
-page gives what you need to place, connect, time and power it. The ports and
-their behaviour are specified in the interface specification, and the reasons
-behind the clock and supply requirements in the plan, section Integration
-notes.
+processor to the north and the waveform convolution engine to the south. The
+ports and their behaviour are specified in the interface specification, and
+the reasons behind the clock and supply requirements in the plan, section
+Integration notes.
 
-Every figure on this page names the run that made it. Release 1.0 is run
-r17, ``make signoff`` on a clean checkout of ``747ac5e``, in which both levels
-pass, and its hand-off views were built from it. The channel's final
-database of r17 is the same file as that of r11 and r15, so the channel's
-figures of r11 stand. Figures marked r14 come from the top before r17, whose
-ECO then read the channel's earlier views.
+Release 1.2 runs ``core_clk`` at 125 MHz (8.0 ns) for a 2.0 GS/s converter.
+Its outline, pins and pin order, supply taps and macros are those of release
+1.0, and so are its clock waveforms, scaled to the new period. Its function
+and register map are those of release 1.1, the ``CLIP`` register included.
+Both levels were built again from the RTL at 8.0 ns. The same final
+databases also pass sign-off at 115 MHz (8.695 ns) with release 1.0's
+limits, so the block fits either grade's slot.
 
-Release 1.1 (run r19) is release 1.0's channel with release 1.0's top patched
-by the clip status ECO, which adds the ``CLIP`` register. Its pins, outline,
-placement and clock tree are release 1.0's, apart from the 20 new registers
-on existing clock leaves, so the floorplan, pin and supply figures below hold
-for both releases. Its top timing changes slightly: setup +0.190 ns and hold
-+0.017 ns at sign-off, insertion 4.223 ns and block skew 0.758 ns flat at the
-slow corner. ``make handoff`` now builds release 1.1's views, and they were
-not built in r19.
+Every figure on this page names the run that made it. Release 1.2's figures
+come from run r28, ``make signoff`` on a clean clone of commit ``79c27da``,
+in which both levels pass. The top's two sign-off runs were made again on
+r28's databases at commit ``ffa5f04``, which counts every channel copy with
+the channel power of its own grade, and the combined IR drop was taken again
+from them. Each figure of r28 equals that of run r27, which built the same
+databases.
 
 
 Views
 -----
 
-``make handoff HANDOFF_CHANNEL_RUN=r18 HANDOFF_TOP_RUN=r19`` writes the views
+``make handoff HANDOFF_CHANNEL_RUN=r28 HANDOFF_TOP_RUN=r28`` writes the views
 of both levels into ``build/handoff/``, one folder a level, and lists them
 with their checksums in ``SHA256SUMS``. The run names go on the IR maps. It
-takes the routed databases of the final stage and the outputs of each level's
-last ``signoff run``. Before it writes anything, it checks that every
-database, GDS, channel view and mode constraint file is the one that the
-sign-off runs recorded, and it stops if one is not.
+builds the final databases first, unless you add ``HANDOFF_BUILD=`` to take
+databases that are already built as they are. It takes the routed databases
+of the final stage and the outputs of each level's last ``signoff run`` at
+125 MHz (``ssp_channel_125`` and ``ssp_top_125``). Before it writes anything,
+it checks that every database, GDS, channel view and mode constraint file is
+the one that the sign-off runs recorded, and it stops if one is not. Release
+1.2's views were built this way from run r28 (with ``HANDOFF_BUILD=``), on
+the top's sign-off runs at ``ffa5f04``, and every source matched its
+sign-off record.
 
 ==========================  =============================  ============================================
 view                        files                          how it is made
@@ -44,8 +48,7 @@ view                        files                          how it is made
 layout                      ``LEVEL.gds``                  the flow's final GDS, the top's with the
                                                            channel's merged in
 abstract                    ``LEVEL.lef``                  The channel's is the one that the top was
-                                                           built and signed off with. The files written
-                                                           before and after its ECO are the same. The top's is
+                                                           built and signed off with. The top's is
                                                            written from its final database with every
                                                            occupied layer blocked.
 timing model                ``LEVEL_slow.lib``,            The channel's are written from its final
@@ -89,19 +92,11 @@ slow corner, 1 pF at the typical corner and 0.88 pF at the fast corner). Read
 each file at its own corner. ``make handoff`` stops if a file leaves a driver
 that has a load unannotated.
 
-Timed in OpenSTA with the hand-off netlists, parasitics and constraints
-alone (the top with the channel's timing views), and with the Liberty files
-that the sign-off runs read, the views of r11 and r14 give the sign-off runs'
-figures:
-
-=======  ======  ======  ==================  ==================
-level    mode    corner  hand-off views      sign-off run
-=======  ======  ======  ==================  ==================
-channel  func    slow    setup +0.291 ns     setup +0.291 ns
-top      func    slow    setup +0.254 ns     setup +0.254 ns
-top      func    fast    hold +0.083 ns      hold +0.083 ns
-top      shift   fast    hold +0.083 ns      hold +0.083 ns
-=======  ======  ======  ==================  ==================
+On release 1.0 (runs r11 and r14), the hand-off netlists, parasitics and
+constraints were timed alone in OpenSTA, the top with the channel's timing
+views, on the Liberty files that the sign-off runs read. They gave the
+sign-off runs' setup and hold figures. This was not repeated on release
+1.2's views.
 
 Note that the flow and the sign-off command read revision 0.1.3 of the
 standard-cell Liberty, which the flow's platform carries in
@@ -110,21 +105,23 @@ standard-cell Liberty, which the flow's platform carries in
 which is up to about 6% slower on small cells at the slow corner. Flat timing
 (``make flat-timing``) judges every mode and corner with revision 0.1.3, as
 sign-off does, and times revision 0.1.4 in the same session as a second
-figure that it prints and summarizes but does not judge. On release 1.0's
-databases (run r18) the flat setup slack is +0.209 ns with revision 0.1.3,
-on the top's own worst path, and +0.007 ns with revision 0.1.4, on the path
-from ``u_readout.credit[0]`` to ``u_ctrl.descriptors_fetched[15]`` in each
-channel, against +0.291 ns in the channel's own run. Time the block with revision 0.1.3 to reproduce the
-sign-off figures, and allow for the difference if your flow reads revision
-0.1.4.
+figure that it prints and summarizes but does not judge. On release 1.2's
+databases (run r28) the flat setup slack is +0.258 ns with revision 0.1.3
+and -0.033 ns (TNS -0.200 ns) with revision 0.1.4, both on the
+interpolator's range sums in each channel (``u_interp.slot_stage`` to
+``u_interp.total_range``). The flat hold slack is +0.021 ns and +0.013 ns.
+The miss on revision 0.1.4 is an open item that three attempts have not
+closed. Time the block with revision 0.1.3 to reproduce the sign-off
+figures. If your flow reads revision 0.1.4, you must allow for that miss on
+those paths at the slow corner.
 
 Outline and pins
 ----------------
 
 All signal pins are at the die edge, on Metal2 on the north and south edges
 and on Metal3 on the west edge. The east edge has none. Coordinates are the
-pin centres in the abstract of run r14, which are those of r07, from the
-die's lower left corner.
+pin centres in the abstract of run r28, which are those of release 1.0, from
+the die's lower left corner.
 
 =====  ======  =========================================  =========================
 edge   layer   ports                                      position (µm)
@@ -186,33 +183,39 @@ within it. The convolution engine's tree is matched to the block's
 ``core_clk`` insertion, so that the profile interface's 3.9 ns budget holds
 as it stands. Feed both blocks from one point of your tree.
 
-=================================================  ================  ============
-insertion                                          slow corner       fast corner
-=================================================  ================  ============
-limit                                              5.1 ns
-every register, from ``core_clk`` (r14)            4.219 ns          2.094 ns
-``reg_clk`` registers, from ``reg_clk`` (r14)      3.651 to 3.714 ns 1.653 to 1.687 ns
-=================================================  ================  ============
+=======================================  =================  =================  =============
+measured flat (r28)                      slow corner        fast corner        limit
+=======================================  =================  =================  =============
+every register, from ``core_clk``        3.648 to 4.365 ns  1.650 to 2.201 ns  5.1 ns (slow)
+``reg_clk`` registers, from ``reg_clk``  3.666 to 3.805 ns  1.661 to 1.750 ns
+skew inside a channel                    0.583 ns           0.408 ns           0.6 ns
+skew across the block                    0.717 ns           0.551 ns           0.8 ns
+=======================================  =================  =================  =============
 
-The r14 figures come from ``make clock-tree``, flat across both levels on
-the top's final database and the signed-off channel. The convolution engine must match
-the insertion of the delivered block.
+The figures come from ``make clock-tree`` in run r28, flat across both levels
+on the top's final database and the signed-off channel, with the parasitics
+of their 125 MHz sign-off runs. The convolution engine must match the
+insertion of the delivered block.
 
 Port budgets
 ------------
 
 Each budget is the delay outside the block, counted from the mean clock
 arrival of the registers behind the interface. Every input goes straight to
-a register and every output comes straight from one.
+a register and every output comes straight from one. What is left inside
+the block, for the wire between pin and register and the register's own
+timing, is the period less the outside delay and the setup uncertainty
+(0.24 ns on ``core_clk`` and 0.48 ns on ``reg_clk``), as derived in the
+plan, section Timing budgets.
 
 ===============================  =========  =============  ==================
 ports                            clock      outside        inside the block
 ===============================  =========  =============  ==================
-``desc_*``                       core_clk   3.5 ns         4.93 ns
-``tload_*``                      core_clk   3.5 ns         4.93 ns
-``prof_*``                       core_clk   3.9 ns         4.53 ns
-``s_axil_*``                     reg_clk    8.7 ns         8.17 ns
-``mbist_done``, ``mbist_fail``   core_clk   4.35 ns
+``desc_*``                       core_clk   3.5 ns         4.26 ns
+``tload_*``                      core_clk   3.5 ns         4.26 ns
+``prof_*``                       core_clk   3.9 ns         3.86 ns
+``s_axil_*``                     reg_clk    8.7 ns         6.82 ns
+``mbist_done``, ``mbist_fail``   core_clk   4.0 ns
 ``scan_*`` outside shift mode    core_clk   1.0 ns
 every data pin in shift mode     scan_clk   10 ns
 ===============================  =========  =============  ==================
@@ -222,7 +225,8 @@ The profile outputs are held 0.30 ns past the mean clock arrival of
 engine's registers clocking up to 0.30 ns late at the fast corner, when the
 delay that aligns the two trees is set for the slow corner, and you must keep
 the misalignment and the engine's hold time within it. Every other output is
-held to a minimum output delay of 0 ns.
+held to a minimum output delay of 0 ns. Your test logic must sample
+``mbist_done`` and ``mbist_fail`` within half a core period.
 
 ``core_rst_n``, ``reg_rst_n`` and ``mbist_en`` are asynchronous and feed only
 synchronizers. The block bounds each to its first stages within one core
@@ -261,21 +265,20 @@ top's drop at the copy's supply pins, adds the channel's own drop map turned
 into the copy's placement and orientation, scales the sum by 1.25 and reports
 the worst point against 24 mV, together with the top's own cells. The top's
 run joins all supply pins of a copy into one node, so it gives one drop for
-each copy and rail. Both levels' runs count the channel at its own power
-(56.55 mW, r11).
+each copy and rail. Both levels' runs count the channel at its own power at
+125 MHz (64.21 mW, r28).
 
-=====  ==================  ===============================================  ========
-rail   worst at 1.25x      where                                            verdict
-=====  ==================  ===============================================  ========
-VDD    5.19 mV             ``u_channel1`` at (2,343.60, 1,114.59) µm: top
-                           2.94 mV + channel 1.21 mV                        met
-VSS    4.77 mV             ``u_channel0`` at (763.92, 1,110.93) µm: top
-                           2.24 mV + channel 1.57 mV                        met
-=====  ==================  ===============================================  ========
+=====  ==============  =========================================  ===================  =======
+rail   worst at 1.25x  where                                      top + channel at 1x  verdict
+=====  ==============  =========================================  ===================  =======
+VDD    6.11 mV         ``u_channel1`` at (2,349.12, 1,001.70) µm  3.39 mV + 1.50 mV    met
+VSS    4.78 mV         ``u_channel0`` at (763.92, 997.53) µm      2.58 mV + 1.24 mV    met
+=====  ==============  =========================================  ===================  =======
 
-These figures come from runs r11 and r14, with the channel at 56.55 mW. The
-top's drop at the copies' pins is 2.90 to 2.94 mV on VDD and 2.12 to 2.24 mV
-on VSS, and its own cells reach 3.08 mV and 2.86 mV at 1.25 times the power.
+These figures come from ``make ir-combined`` on the 125 MHz sign-off runs of
+r28, the top's made again at ``ffa5f04``. The top's drop at the copies' pins
+is 3.33 to 3.39 mV on VDD and 2.42 to 2.58 mV on VSS at the workload's
+power, and its own cells reach 4.31 mV and 3.44 mV at 1.25 times the power.
 
 Each level's ECO looks for hot spots on its routed database at 1.25 times
 the power that sign-off found there. The grid is cut into square tiles one
@@ -304,7 +307,8 @@ column              content
                     ``HANDOFF_TOP_RUN``
 ==================  ==============================================================
 
-The drops are each level's own, from its pins to its cells, and they are not
+The record of r28 holds one hot spot of the channel and four of the top. The
+drops are each level's own, from its pins to its cells, and they are not
 added across the levels as ``make ir-combined`` does. The record is built
 from the files that each ECO writes (``eco_hot_spots.tsv`` in its results
 and ``eco_hot_spots.rpt`` in its reports), and ``make handoff`` stops when
@@ -350,9 +354,9 @@ To shift the scan chains:
 3. Shift each chain for its length in cycles.
 
 =============  ========================  ===================  ====================
-chains         where                     flip-flops           shift cycles (r14)
+chains         where                     flip-flops (r28)     shift cycles (r28)
 =============  ========================  ===================  ====================
-0 to 3         the top's own registers   1,071 to 1,073       1,041 to 1,071
+0 to 3         the top's own registers   1,076 to 1,078       1,041 to 1,071
 4i+4 to 4i+7   through ``u_channel<i>``  1,000 to 1,002       938 to 962
 =============  ========================  ===================  ====================
 
@@ -360,37 +364,68 @@ A falling-edge flip-flop that follows a rising-edge one on a chain takes its
 bit half a cycle later, in the same cycle, so a chain has fewer shift cycles
 than flip-flops. Chains 0 to 2 each hold one lock-up latch where they
 pass from the ``core_clk`` tree to the ``reg_clk`` tree. The figures come from
-``make scan``, which shifts a pattern through every chain of the final
-netlists of r11 and r14 without delays. Only shift is timed, so capture
-cycles are not covered by the block's constraints.
+``make scan`` in run r28, which shifts a pattern through every chain of the
+final netlists without delays. Only shift is timed, so capture cycles are
+not covered by the block's constraints.
 
 Sign-off status
 ---------------
 
-Each level passes its ``signoff`` run on its ECO's database in run r15,
-``make signoff`` on a clean checkout of commit ``7ee1868``, and the project's
-scripts pass in the same run. The top's run reads the channel as a black
-box, since the channel's own run passed on the same GDS. The databases of
-r15 are those of r11 and r14, so the figures below hold for all three. No
-release has been made.
+Both levels pass sign-off in run r28. Each passes its ``signoff`` run at
+125 MHz (``ssp_channel_125`` and ``ssp_top_125``) on its ECO's final
+database, and the same databases pass the 115 MHz configurations
+(``ssp_channel`` and ``ssp_top``) with release 1.0's limits. The top's runs
+time the channel by its views and count every copy with the power of the
+channel's run of the same grade. They were made again at ``ffa5f04`` on
+r28's databases, because the first 125 MHz top run had counted the copies
+with the channel's 115 MHz power. ``signoff run --release`` passes for both
+125 MHz configurations, and the project's scripts pass on the same databases.
 
-=========================  =========================================  =======
-item                       result                                     run
-=========================  =========================================  =======
-channel                    SIGNOFF PASS, setup +0.291 ns, hold        r15
-                           +0.048 ns, IR 0.101% and 0.131%
-top                        SIGNOFF PASS, setup +0.254 ns, hold        r15
-                           +0.083 ns, IR 0.245% and 0.191%
-clock tree, flat           insertion 4.219 ns, block skew 0.756 ns,   r15
-                           skew in a channel up to 0.469 ns
-flat timing                setup +0.007 ns, hold +0.024 ns            r15
-combined IR                5.19 mV at 1.25x against 24 mV             r15
-=========================  =========================================  =======
+==========================  ==================================================  ====================
+item                        result                                              run
+==========================  ==================================================  ====================
+channel, 125 MHz            SIGNOFF PASS, setup +0.237 ns (slow), hold          r28
+                            +0.049 ns (fast), static drop 0.125% (1.50 mV),
+                            power 64.21 mW, clock skew 0.520 ns, port skew
+                            0.295 ns
+top, 125 MHz                SIGNOFF PASS, setup +0.292 ns, hold +0.069 ns,      r28 at ``ffa5f04``
+                            static drop 0.287% (3.44 mV) on VDD and 0.229%
+                            (2.75 mV) on VSS, block power 295.3 mW
+channel, 115 MHz            SIGNOFF PASS, setup +0.885 ns, power 59.08 mW       r28
+top, 115 MHz                SIGNOFF PASS, setup +0.764 ns, block power          r28 at ``ffa5f04``
+                            271.7 mW
+flat timing, Liberty 0.1.3  PASS, setup +0.258 ns, hold +0.021 ns               r28
+flat timing, Liberty 0.1.4  not judged, setup -0.033 ns (TNS -0.200 ns), hold   r28
+                            +0.013 ns
+clock tree, flat            PASS, insertion 4.365 ns, skew in a channel up to   r28
+                            0.583 ns, block skew 0.717 ns (slow corner)
+combined IR                 PASS, 6.11 mV (VDD) and 4.78 mV (VSS) at 1.25x      r28 at ``ffa5f04``
+                            against 24 mV
+scan shift                  PASS, 4 chains of the channel up to 962 cycles,     r28
+                            20 chains of the top up to 1,071 cycles
+extra DRC rules, channel    PASS, 0 markers                                     r28
+extra DRC rules, top        open                                                r28
+==========================  ==================================================  ====================
 
-The stricter antenna deck that counts across the channels' edges finds
-twelve gates on the top's GDS of r15: three that were there before the ECO,
-at cumulative ratios of 200.7 to 201.1, within the 220 that may stand, and
-nine buffers that the ECO added on channel output nets without a diode, at
-202.3 to 301.4. ``signoff`` passes them. The ECO now places those diodes,
-which a trial (r16) showed to leave only the first three, but no
-clean-checkout run has built the block with it yet.
+Two items stay open. One is the setup miss of flat timing on the kit's
+Liberty 0.1.4 (see Views). The other is the kit's extra DRC rules on the top.
+These rules run in a sign-off configuration of their own for each level.
+Sign-off's run of them passes on the channel's GDS, but on the top's GDS it
+runs flat on one thread and does not finish within a working session.
+``make extra-drc``, which runs the kit's deck in its hierarchical mode, stands
+in for it. On the top's final GDS of r28 the stand-in had not finished after
+2.5 hours, so the top's extra rules are not yet checked.
+
+The stricter antenna deck that counts across the channels' edges finds no
+gate over a cumulative ratio of 200 on the channel's final GDS of r28. On the
+top's final GDS of r28 it finds nine gates in four groups, all within the
+220 that may stand:
+
+==================================  =====  ================
+place on the top (µm)               gates  cumulative ratio
+==================================  =====  ================
+x = 3,424 to 3,426, y = 1,070       2      219.10
+x = 3,428 to 3,431, y = 1,070       2      216.41
+x = 741, y = 338                    3      206.14
+x = 4,022, y = 119                  2      205.01
+==================================  =====  ================

@@ -906,10 +906,10 @@ belong to the chip. The block's grid is built to them, so you must keep them
 exactly there.
 
 The block's ``core_clk`` and ``reg_clk`` insertion is a designed value, not
-only a limit. The profile port's registers (``u_profile_out``) clock 3.24 to
-3.34 ns after the ``core_clk`` pin at the slow corner and 1.49 to 1.52 ns at
-the fast corner, and every other register within the table under Clock
-tree. You must feed the convolution engine so that its profile registers
+only a limit. The profile port's registers (``u_profile_out``) clock 3.65 to
+3.90 ns after the ``core_clk`` pin at the slow corner and 1.65 to 1.76 ns at
+the fast corner in release 1.2 (run r28, flat), and every other register
+within the table under Clock tree. You must feed the convolution engine so that its profile registers
 clock with these at both corners, for instance by feeding the block's clock
 pins later than the engine's by the difference of the two insertions. Only
 then does the profile interface's 3.9 ns budget hold as it stands. A delay
@@ -930,7 +930,8 @@ every input                                    driven by a kit ``sg13g2_buf_4``
 every output                                   a load of 0.010 pF
 ``core_rst_n``, ``reg_rst_n``, ``mbist_en``    asynchronous, with no timing to any clock
 ``mbist_done``, ``mbist_fail``                 sampled by the chip's test logic within half
-                                               a core period (4.35 ns)
+                                               a core period (4.0 ns at 125 MHz,
+                                               4.35 ns at 115 MHz)
 ``scan_in``, ``scan_out``, ``scan_en``,        driven 10 ns after a ``scan_clk`` edge and
 ``test_mode``                                  strobed 10 ns before the next one
 =============================================  ============================================

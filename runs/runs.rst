@@ -50,6 +50,8 @@ r25    top at 8.0 ns               sign-off     +0.24     0.00      +0.07     0 
 r26    channel, balance at 0.45    sign-off     +0.24     0.00      +0.05     0         0      631,000
 r27    channel, balance extracted  sign-off     +0.24     0.00      +0.05     0         0      624,000
 r27    top at 8.0 ns               sign-off     +0.29     0.00      +0.07     0         0      541,000
+r28    channel, clean clone        sign-off     +0.24     0.00      +0.05     0         0      624,000
+r28    top, clean clone            sign-off     +0.29     0.00      +0.07     0         0      541,000
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 - `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.
@@ -101,3 +103,6 @@ r27    top at 8.0 ns               sign-off     +0.29     0.00      +0.07     0 
   routing to 0.45 ns on estimates that read its spread 0.25 ns narrow.
 - `r27 <r27_release_run.rst>`_, the channel's clock balanced on its
   extracted wiring: release 1.2 signed off at both levels and both grades.
+- `r28 <r28_release_run.rst>`_, release 1.2 rebuilt by ``make signoff``
+  from a clean clone to r27's figures, each top grade's power counted with its
+  own grade's channel run, and the kit's extra rules on both GDS files.

@@ -45,7 +45,7 @@ ssp_top,exceptions,11
 ssp_top,hold_slack_ns,0.069119
 ssp_top,max_delays_ns,8.695
 ssp_top,period_ns,8.695
-ssp_top,power_mw,292.253
+ssp_top,power_mw,271.706
 ssp_top,prf_khz,148.964
 ssp_top,pulse_cycle_margin,24
 ssp_top,setup_slack_ns,0.76359
