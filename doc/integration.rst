@@ -23,7 +23,8 @@ in which both levels pass. The top's two sign-off runs were made again on
 r28's databases at commit ``ffa5f04``, which counts every channel copy with
 the channel power of its own grade, and the combined IR drop was taken again
 from them. Each figure of r28 equals that of run r27, which built the same
-databases.
+databases, except the top's power at 115 MHz, which r27 counted with the
+channel's 125 MHz power.
 
 
 Views
@@ -414,7 +415,7 @@ Sign-off's run of them passes on the channel's GDS, but on the top's GDS it
 runs flat on one thread and does not finish within a working session.
 ``make extra-drc``, which runs the kit's deck in its hierarchical mode, stands
 in for it. On the top's final GDS of r28 the stand-in had not finished after
-2.5 hours, so the top's extra rules are not yet checked.
+3.4 hours, so the top's extra rules are not yet checked.
 
 The stricter antenna deck that counts across the channels' edges finds no
 gate over a cumulative ratio of 200 on the channel's final GDS of r28. On the

@@ -115,9 +115,9 @@ The kit's extra rules, on each level's final GDS:
   the script lists these and does not count them. With that, the two runs
   agree: no marker on the project's own layout.
 - Top, ``signoff run signoff/ssp_top_extra.toml --only drc``: started at
-  02:24, running flat on one thread, not finished at 04:45 (2 h 21 min).
+  02:24, running flat on one thread, not finished at 05:45 (3 h 21 min).
 - Top, ``flow/check/extra_drc.py``: started at 02:17, not finished at
-  04:45 (2 h 28 min). The top's extra rules are therefore not checked in
+  05:45 (3 h 28 min), when the record was written. The top's extra rules are therefore not checked in
   r28.
 
 The stricter antenna deck (kit's deck with a driver that only a higher

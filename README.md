@@ -95,7 +95,7 @@ that of run r27, which built the same databases.
 | DRC, LVS | clean | both levels clean with the kit's main rules | met |
 | stricter antenna deck | ratio up to 220 may stand | channel none over 200; top 9 gates in four groups, worst 219.10 | met |
 | hand-off | built in the release run | built from r28 (`make handoff HANDOFF_CHANNEL_RUN=r28 HANDOFF_TOP_RUN=r28 HANDOFF_BUILD=`) | met |
-| extra-rules DRC | once on the final GDS | channel: `signoff` passes, 0 markers (6,485 s); top: `signoff`'s flat run does not end within a session, and `make extra-drc`, which stands in, had not finished after 2.5 hours on it | open (tool) |
+| extra-rules DRC | once on the final GDS | channel: `signoff` passes, 0 markers (6,485 s); top: `signoff`'s flat run does not end within a session, and `make extra-drc`, which stands in, had not finished after 3.4 hours on it | open (tool) |
 
 Every miss stands in `tb/pending` with its figure and cause.
 
@@ -238,5 +238,5 @@ channel at eight threads.
   channel's GDS it took 6,240 s and found 4 markers of rule M2.c1, all
   inside the kit's dual-port SRAM layout, which `signoff` does not check,
   and none on the project's own layout. On the top's GDS of r28 it had not
-  finished after 2.5 hours, nor had `signoff`'s flat run, so the top's
+  finished after 3.4 hours, nor had `signoff`'s flat run after 3.3 hours, so the top's
   extra rules stay unchecked.
