@@ -16,7 +16,6 @@ module desc_dist (
 
   output logic              lookup_valid,
   output logic [7:0]        lookup_index,
-  output logic              lookup_pending,
   input  logic              weight_valid,
   input  logic [63:0]       weight_data,
 
@@ -35,11 +34,11 @@ module desc_dist (
   logic         snapshot_clk;
   logic [15:0]  held_step;
   logic [15:0]  held_loads;
+  logic         held_weights_clk;
+  logic [63:0]  held_weights;
+  logic         weights_ready;
   logic         move;
-  logic         waiting;
-  logic [1:0]   waiting_channel;
   logic [3:0]   slot_valid;
-  logic [3:0]   slot_busy;
   logic [3:0][1:0]  beat_count;
   logic [3:0][63:0] beats;
   logic [3:0]   slice_ready;
@@ -118,29 +117,34 @@ module desc_dist (
     held_loads <= load_count[held_channel];
   end
 
-  // Move into the channel's slot and look up its weights
-  for (genvar channel = 0; channel < 4; channel++) begin : g_busy
-    assign slot_busy[channel] = slot_valid[channel] | (waiting & (waiting_channel == channel));
-  end
+  // Look up the weights in the cycle after acceptance
+  // The descriptor keeps the entry it read until it moves into its slot, so a
+  // descriptor that waits for a full channel never holds up a register access
+  // to the table.
+  assign lookup_valid = fresh;
+  assign lookup_index = held_data[25:18];
 
-  assign move           = held & ~fresh & ~waiting & ~slot_busy[held_channel];
-  assign lookup_valid   = move;
-  assign lookup_index   = held_data[25:18];
-  assign lookup_pending = held;
+  clock_gate u_held_weights_gate (
+    .clk        (clk),
+    .enable     (weight_valid),
+    .test_enable(test_enable),
+    .gated_clk  (held_weights_clk)
+  );
+
+  always_ff @(posedge held_weights_clk) begin
+    held_weights <= weight_data;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting <= 1'b0;
+      weights_ready <= 1'b0;
     end else begin
-      waiting <= move | (waiting & ~weight_valid);
+      weights_ready <= (weights_ready & ~move) | weight_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move) begin
-      waiting_channel <= held_channel;
-    end
-  end
+  // Move into the channel's slot once the weights are in
+  assign move = held & weights_ready & ~slot_valid[held_channel];
 
   // Read each slice's ready through a register in the spine
   // The slices sit at the channel end of the strip, so their ready is a cycle
@@ -173,8 +177,6 @@ module desc_dist (
 
     logic         desc_load;
     logic         desc_clk;
-    logic         weight_load;
-    logic         weight_clk;
     logic         valid;
     logic [1:0]   beat;
     logic [127:0] descriptor;
@@ -182,8 +184,7 @@ module desc_dist (
     logic [15:0]  loads;
     logic [63:0]  weights;
 
-    assign desc_load   = move & (held_channel == channel);
-    assign weight_load = weight_valid & (waiting_channel == channel);
+    assign desc_load = move & (held_channel == channel);
 
     clock_gate u_desc_gate (
       .clk        (clk),
@@ -196,17 +197,7 @@ module desc_dist (
       descriptor <= held_data;
       step       <= held_step;
       loads      <= held_loads;
-    end
-
-    clock_gate u_weight_gate (
-      .clk        (clk),
-      .enable     (weight_load),
-      .test_enable(test_enable),
-      .gated_clk  (weight_clk)
-    );
-
-    always_ff @(posedge weight_clk) begin
-      weights <= weight_data;
+      weights    <= held_weights;
     end
 
     // Send beats in order, the slot is free after beat 3
@@ -217,7 +208,7 @@ module desc_dist (
         valid <= 1'b0;
         beat  <= 2'd0;
       end else begin
-        valid <= (valid & ~(send[channel] & (beat == 2'd3))) | weight_load;
+        valid <= (valid & ~(send[channel] & (beat == 2'd3))) | desc_load;
         beat  <= beat + 2'(send[channel]);
       end
     end

@@ -76,7 +76,6 @@ module ssp_top (
   logic [3:0][15:0] load_count;
   logic             lookup_valid;
   logic [7:0]       lookup_index;
-  logic             lookup_pending;
   logic             weight_valid;
   logic [63:0]      weight_data;
   logic             weight_request;
@@ -294,7 +293,6 @@ module ssp_top (
     .core_ready     (core_ready),
     .lookup_valid   (lookup_valid),
     .lookup_index   (lookup_index),
-    .lookup_pending (lookup_pending),
     .weight_valid   (weight_valid),
     .weight_data    (weight_data),
     .axi_request    (weight_request),
@@ -325,7 +323,6 @@ module ssp_top (
     .desc_count_next(desc_count_next),
     .lookup_valid   (lookup_valid),
     .lookup_index   (lookup_index),
-    .lookup_pending (lookup_pending),
     .weight_valid   (weight_valid),
     .weight_data    (weight_data),
     .cdesc_valid    (cdesc_valid),

@@ -8,7 +8,6 @@ module weight_table (
 
   input  logic        lookup_valid,
   input  logic [7:0]  lookup_index,
-  input  logic        lookup_pending,
   output logic        weight_valid,
   output logic [63:0] weight_data,
 
@@ -35,9 +34,10 @@ module weight_table (
   logic [2:0] axi_stage;
   logic       answer_clk;
 
-  // Grant lookups first. A register access also waits while a descriptor is
-  // held, so a descriptor accepted before a weight write reads the old entry.
-  assign axi_start = axi_request & ~axi_acknowledge & ~(|axi_stage) & core_ready & ~lookup_pending;
+  // Grant lookups first
+  // A descriptor is looked up in the cycle after it is accepted, which is
+  // before any write whose address and data came later can start.
+  assign axi_start = axi_request & ~axi_acknowledge & ~(|axi_stage) & core_ready & ~lookup_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
