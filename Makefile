@@ -229,7 +229,8 @@ early = $(BUILD)/signoff/early
 
 .PHONY: ci ci-function ci-xcheck ci-layout
 ci:
-	$(MAKE) --no-print-directory -j4 --output-sync=target ci-function ci-xcheck ci-layout equiv-mutants extra-drc-cases
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci-function ci-xcheck ci-layout equiv-mutants extra-drc-cases \
+	  verdict-cases
 	@echo "ci: all checks passed"
 
 ci-function:
@@ -257,35 +258,50 @@ ci-layout: check-cases
 # writes its figures to runs/signoff.csv, which the README's table and a
 # release run are checked against.
 SIGNOFF_RUN_JOBS ?= 8
-signoff_level = signoff run signoff/$(1).toml -j $(2) --record --out $(BUILD)/signoff/$(1) \
-  2>&1 | tee $(BUILD)/signoff/$(1).log
+signoff_out = $(BUILD)/signoff
+signoff_files = $(signoff_out)/$(1) $(signoff_out)/$(1).log $(signoff_out)/$(1).status
+
+# Clear the run's folder, log and exit status first, and keep the new status,
+# so that the verdict never reads an earlier run's files
+signoff_level = rm -rf $(call signoff_files,$(1)) && { \
+  signoff run signoff/$(1).toml -j $(2) --record --out $(signoff_out)/$(1) 2>&1 | tee $(signoff_out)/$(1).log; \
+  status=$$?; echo $$status > $(signoff_out)/$(1).status; exit $$status; }
 signoff_configs = ssp_channel_125 ssp_channel ssp_top_125 ssp_top
 
 .PHONY: signoff signoff-ssp_channel signoff-ssp_top signoff-scripts
 signoff-ssp_channel: ssp_channel-eco
-	@mkdir -p $(BUILD)/signoff
+	@mkdir -p $(signoff_out)
 	$(call signoff_level,ssp_channel_125,$(SIGNOFF_RUN_JOBS))
 	$(call signoff_level,ssp_channel,$(SIGNOFF_RUN_JOBS))
 
 # The top's two runs go side by side, each on half the threads
 signoff-ssp_top: ssp_top-eco
-	@mkdir -p $(BUILD)/signoff
-	$(call signoff_level,ssp_top_125,4) & \
-	$(call signoff_level,ssp_top,4) & \
-	wait
+	@mkdir -p $(signoff_out)
+	$(call signoff_level,ssp_top_125,4) & first=$$!; \
+	$(call signoff_level,ssp_top,4) & second=$$!; \
+	status=0; wait $$first || status=1; wait $$second || status=1; exit $$status
 
 signoff-scripts:
 	$(MAKE) --no-print-directory -k scan flat-timing clock-tree utilization ir-maps ir-combined
 
+# Judge each configuration by this run's own exit status, log and report
+# A level whose build fails is never judged, and its configurations then
+# have no files newer than the start stamp.
 signoff:
+	@mkdir -p $(signoff_out)
+	rm -rf $(foreach config,$(signoff_configs),$(call signoff_files,$(config)))
+	touch $(signoff_out)/started
 	-$(MAKE) --no-print-directory -j2 signoff-ssp_channel ssp_top-eco
 	-$(MAKE) --no-print-directory signoff-ssp_top
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	for config in $(signoff_configs); do \
-	  tail -1 $(BUILD)/signoff/$$config.log | grep -q "^SIGNOFF PASS" || { echo "$$config is not signed off"; status=1; }; \
-	done; \
+	flow/check/verdicts.sh $(signoff_out) $(signoff_out)/started $(signoff_configs) || status=1; \
 	exit $$status
+
+# Bad inputs of the verdict, each of which must fail it
+.PHONY: verdict-cases
+verdict-cases:
+	tests/cases/verdict_stale.sh $(BUILD)/cases/verdict
 
 include flow/check/levels.mk
 include tests/scan/scan.mk
