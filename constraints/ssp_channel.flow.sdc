@@ -14,12 +14,14 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_outside -max 1.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 
-# Leave the scan enable's setup to the shift mode
-# At speed only its hold matters: the functional and BIST modes hold it at 0,
-# and the shift mode times it against the 40 ns scan clock. Timed against the
-# core clock at 8.0 ns, its half-period paths into the falling-edge macro input
-# registers drew the ECO's repair away from real paths, and a repair there
-# stopped the ECO (RSZ-0074, run r21), as in the top.
+# Leave the scan enable's setup untimed here
+# At speed only its hold matters. Every sign-off mode holds it constant (0 in
+# the functional and BIST modes, 1 in the shift mode), so sign-off times no
+# path from it, and the flat timing check times it in the shift mode from the
+# tester against the 40 ns scan clock. Timed against the core clock at 8.0 ns,
+# its half-period paths into the falling-edge macro input registers drew the
+# ECO's repair away from real paths, and a repair there stopped the ECO
+# (RSZ-0074, run r21), as in the top.
 set_false_path -setup -from [get_ports scan_en]
 
 # Clock the asynchronous pins for the flow's checks

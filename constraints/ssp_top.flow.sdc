@@ -11,11 +11,12 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_outside -max 1.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 
-# Leave the scan enable's setup to the shift mode
-# It crosses the strip from the west pins to every register, and at speed only hold matters: the functional
-# and BIST modes hold it at 0, and the shift mode times it against the 40 ns scan clock. Timed against the core
-# clock here, it failed by 1.65 ns into the weight table's falling-edge registers and drew repair away from
-# real paths.
+# Leave the scan enable's setup untimed here
+# It crosses the strip from the west pins to every register, and at speed only hold matters. Every sign-off
+# mode holds it constant (0 in the functional and BIST modes, 1 in the shift mode), so sign-off times no path
+# from it, and the flat timing check times it in the shift mode from the tester against the 40 ns scan clock.
+# Timed against the core clock here, it failed by 1.65 ns into the weight table's falling-edge registers and
+# drew repair away from real paths.
 set_false_path -setup -from [get_ports scan_en]
 
 # Clock the asynchronous pins for the flow's checks

@@ -6,6 +6,8 @@ set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 
 # Shift with both resets held off
+# Holding scan_en at 1 leaves its own paths untimed. The flat timing check
+# releases it and times it from the tester.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports core_rst_n]

@@ -87,10 +87,44 @@ foreach scene {signoff kit} report [list $out.rpt $out.kit.rpt] {
     -fields {fanout capacitance slew} -digits 3 >> $report
 }
 
+# Time the scan enable from the tester in the shift mode
+# Sign-off holds scan_en at 1 in this mode, so no sign-off run times it. Here
+# it is released and driven 10 ns after the scan clock edge, as every input
+# is, and each scan flop and clock gate must take it by its next active edge,
+# the falling one for the memory input registers.
+if {$mode eq "shift"} {
+  puts "$session: timing scan_en from the tester"
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival scan_clk] -max 10.0 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 [get_ports scan_en]
+  set enable_pins [all_fanout -from [get_ports scan_en] -endpoints_only -flat]
+  if {[llength $enable_pins] == 0} {
+    stop "scan_en reaches no register"
+  }
+  set paths [find_timing_paths -from [get_ports scan_en] -path_delay max -scenes signoff -group_path_count 1]
+  if {[llength $paths] != 1} {
+    stop "found [llength $paths] worst paths from scan_en"
+  }
+  set path [lindex $paths 0]
+  set enable_slack [get_property $path slack]
+  if {$enable_slack eq "" || abs($enable_slack) > 1e6} {
+    stop "no path from scan_en is timed"
+  }
+  set points [get_property $path points]
+  set settling [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  puts [format "%s: scan_en setup slack %.3f ns at %s, %.3f ns from the pin, over %d pins" \
+    $session $enable_slack [get_full_name [get_property $path endpoint]] $settling [llength $enable_pins]]
+  dict set values "scan_en setup slack" $enable_slack
+}
+
 # Judge the signoff scene alone
 puts "$session: kit Liberty [dict get $revisions kit], not judged: [summary $kit_values]"
 set summary "Liberty [dict get $revisions signoff], [summary $values]"
-if {[dict get $values "setup slack"] < 0 || [dict get $values "hold slack"] < 0} {
+if {[dict exists $values "scan_en setup slack"]} {
+  append summary [format ", scan_en setup slack %.3f ns" [dict get $values "scan_en setup slack"]]
+}
+if {[dict get $values "setup slack"] < 0 || [dict get $values "hold slack"] < 0 ||
+    ([dict exists $values "scan_en setup slack"] && [dict get $values "scan_en setup slack"] < 0)} {
   write_result FAIL [figures $values] [figures $kit_values]
   puts "FAIL $session: $summary"
   exit 1

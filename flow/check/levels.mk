@@ -48,13 +48,19 @@ utilization:
 	$(utilization_run) 2>&1 | tee $(flat)/utilization.log
 
 # Bad inputs, each of which must fail its check
-# Flat cases run in the functional mode at the slow corner.
+# Flat cases run at the slow corner, in the functional mode unless named
+# after the shift mode.
 level_cases = $(basename $(notdir $(wildcard tests/cases/flat_*.tcl tests/cases/utilization_*.tcl tests/cases/ir_map_*.csv)))
 
 $(flat)/cases/flat_timing_%.log: tests/cases/flat_timing_%.tcl FORCE
 	@mkdir -p $(@D)
 	@echo "bad input $<"
 	@CHECK_CASE=$(CURDIR)/$< $(call flat_sta,func,slow,$(basename $@),flat_timing.tcl) > $@ 2>&1; echo "exit $$?" >> $@
+
+$(flat)/cases/flat_shift_%.log: tests/cases/flat_shift_%.tcl FORCE
+	@mkdir -p $(@D)
+	@echo "bad input $<"
+	@CHECK_CASE=$(CURDIR)/$< $(call flat_sta,shift,slow,$(basename $@),flat_timing.tcl) > $@ 2>&1; echo "exit $$?" >> $@
 
 $(flat)/cases/flat_clock_%.log: tests/cases/flat_clock_%.tcl FORCE
 	@mkdir -p $(@D)
@@ -80,7 +86,7 @@ levels-cases: flat-timing-base clock-tree-base utilization-base
 	@$(MAKE) --no-print-directory levels-cases-run
 
 .PHONY: flat-timing-base clock-tree-base utilization-base levels-cases-run
-flat-timing-base: $(flat)/timing/func-slow.result
+flat-timing-base: $(flat)/timing/func-slow.result $(flat)/timing/shift-slow.result
 clock-tree-base: $(flat)/clock/slow.result
 utilization-base:
 	-@$(MAKE) --no-print-directory utilization > /dev/null
@@ -91,6 +97,7 @@ levels-cases-run: $(foreach case,$(level_cases),$(flat)/cases/$(case).log)
 	  name=$$(basename $$log .log); first=$$(grep -m1 '^FAIL' $$log); \
 	  case $$name in \
 	    flat_timing_*) base=$(flat)/timing/func-slow.log ;; \
+	    flat_shift_*) base=$(flat)/timing/shift-slow.log ;; \
 	    flat_clock_*) base=$(flat)/clock/slow.log ;; \
 	    utilization_*) base=$(flat)/utilization.log ;; \
 	    *) base=/dev/null ;; \
