@@ -86,7 +86,8 @@ notes in the plan). Both clocks must run through every reset.
 
 Each reset is synchronized to its own clock, in the top and in each channel.
 Assertion and release both take effect on a clock edge, two edges after the
-pin changes. In ``test_mode`` the reset pin drives its domain directly.
+pin changes. Hold a reset pin low for at least two cycles of its clock. In
+``test_mode`` the reset pin drives its domain directly.
 
 A reset of the core domain alone:
 
@@ -100,22 +101,26 @@ A reset of the core domain alone:
 * ends a composite profile that was being sent without ``prof_last``. The next
   beat after the reset belongs to a new profile;
 * clears ``CLIP``, which reads zero while the reset lasts;
-* leaves the register domain running. An AXI access to the weight table while
-  the core domain is in reset or not yet ready completes with ``SLVERR``, a
-  write has no effect and a read returns zero. Registers of the register
-  domain answer as usual, and ``STATUS`` shows ``core_ready`` low.
+* leaves the register domain running. An access to the weight-table window
+  answers ``SLVERR`` if the core domain is not ready at the edge at which a
+  register read samples, or leaves ready before the access completes.
+  Otherwise it answers ``OKAY``. A write that finds the core domain not ready
+  at that edge has no effect, and a read answered ``SLVERR`` returns zero.
+  Registers of the register domain answer as usual, and ``STATUS`` shows
+  ``core_ready`` low.
 
 A reset of the register domain alone:
 
 * returns ``CARRIER_STEP`` to zero and drops an AXI transaction in progress
   without a response. All AXI ready and valid outputs are low while it lasts,
-  and the port takes an access again from the first ``reg_clk`` cycle after
-  it ends;
+  and an access whose valids are high from the first ``reg_clk`` cycle after
+  it ends is taken as by an idle port;
 * leaves ``STATUS``, ``PROFILE_COUNT`` and ``CLIP`` as they are, because the
   core domain keeps them;
-* leaves the core domain running. Descriptors accepted during the reset carry
-  a carrier step of zero. A weight-table write that was already handed to the
-  core domain completes there, and its response is lost.
+* leaves the core domain running. Descriptors accepted from the ``core_clk``
+  edge at which the reset takes effect until it ends carry a carrier step of
+  zero. A weight-table write that was already handed to the core domain
+  completes there, and its response is lost.
 
 Start-up and memory BIST
 ------------------------
@@ -123,17 +128,19 @@ Start-up and memory BIST
 After the core reset is released, each level first runs memory BIST if
 ``mbist_en`` is high, then writes zero to every bin of every channel (256
 cycles). Only then is the core domain ready: ``desc_ready`` and
-``tload_ready`` can rise and ``STATUS.core_ready`` reads 1. Ready rises
-exactly 269 ``core_clk`` cycles after the release, or 5,394 cycles with BIST.
-With ``test_mode`` high the reset synchronizers are bypassed, and ready rises
-two cycles earlier.
+``tload_ready`` can rise and ``STATUS.core_ready`` reads 1. Both readies are
+first high at the 269th rising ``core_clk`` edge after the release, so a beat
+can transfer on that edge (5,394 with BIST). With ``test_mode`` high the reset
+synchronizers are bypassed, and the readies are first high at the 267th edge
+(5,392 with BIST).
 
 ``mbist_en`` is sampled once, after the release of the core reset. It must be
 stable from four ``core_clk`` cycles before the release until
-``mbist_done`` rises. A change of ``mbist_en`` at any other time has no effect
-until the next core reset, so BIST never starts with traffic queued. Memory
-BIST runs a March C- test (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
-up r0) on all 19 macros at once, through their BIST ports.
+``mbist_done`` rises, or, when it is low at the release, until ``desc_ready``
+rises. A change of ``mbist_en`` at any other time has no effect until the next
+core reset, so BIST never starts with traffic queued. Memory BIST runs a
+March C- test (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on
+all 19 macros at once, through their BIST ports.
 
 =================  ================================================================
 signal             meaning
@@ -181,6 +188,8 @@ bits         field           meaning
 You must send descriptors pulse by pulse: one for every channel for pulse n,
 in any channel order, before any for pulse n+1. A channel with no target takes
 a descriptor with ``center_count`` of zero and returns a zero profile.
+How many descriptors the top takes ahead of the channels is free, so follow
+``desc_ready``.
 
 Table load
 ~~~~~~~~~~
@@ -237,9 +246,9 @@ bits         field
 ===========  =========================================================
 
 Profiles leave in pulse order. Each is the saturated sum of the four channel
-profiles of one pulse. The block holds two composite profiles (ping-pong), so
-a stalled ``prof_ready`` stalls the channels' readout only once both buffers
-are full.
+profiles of one pulse. The block holds two composite profiles (ping-pong)
+and up to five beats of a third in its output stage. A stalled ``prof_ready``
+stalls the channels' readout only once both buffers are full.
 
 Order of loads and descriptors
 -------------------------------
@@ -283,11 +292,15 @@ AXI4-Lite register port
 
 The port is an AXI4-Lite slave on ``reg_clk`` with a 12-bit byte address and
 32-bit data. It takes one transaction at a time. When a read and a write are
-both waiting, the write goes first. ``wstrb`` selects the bytes written.
-Address bits [1:0] are ignored, so every access is to a whole word. An access
-to an address that is not listed reads zero, ignores the write and answers
-``OKAY``. A write to a read-only register is ignored and answers ``OKAY``.
-Register bits that the table does not list read zero.
+both waiting, the write goes first. The port chooses at the ``reg_clk`` edge
+of the previous response handshake, or, when idle, at the first edge at which
+it sees a valid. A write is taken once ``awvalid`` and ``wvalid`` are both
+high, and a read only while neither ``awvalid`` nor ``wvalid`` is high.
+``wstrb`` selects the bytes written. Address bits [1:0] are ignored, so every
+access is to a whole word. An access to an address that is not listed reads
+zero, ignores the write and answers ``OKAY``. A write to a read-only register
+is ignored and answers ``OKAY``. Register bits that the table does not list
+read zero.
 
 ========  ==================  ======  ===========  ===========================================
 address   name                access  reset        meaning
@@ -309,8 +322,14 @@ address   name                access  reset        meaning
 0x800     ``WEIGHT``          RW                   weight table, 0x800 to 0xFFF
 ========  ==================  ======  ===========  ===========================================
 
+A read returns the register as it stands after the ``core_clk`` edge one
+core period after its address handshake. Outside the weight window,
+``rvalid`` rises one core period after that edge. ``PROFILE_COUNT`` counts a
+profile at the ``core_clk`` edge after the one that transfers its
+``prof_last`` beat.
+
 Entry e of the weight table lies at ``0x800 + 8e`` (low word) and
-``0x804 + 8e`` (high word):
+``0x804 + 8e`` (high word), each weight unsigned, Q1.15 (32,768 is unity):
 
 ============  ========  ==========================================================
 word          bits      weight
@@ -327,6 +346,11 @@ high word then writes the whole staging register into the entry, and answers
 once the entry is written. A byte that the high-word write does not select
 keeps its last staged value. A read of either word reads the entry from the
 table. The weight table is uninitialized after power-up and after BIST.
+Neither reset clears the staging register. A write that answers ``SLVERR``
+because the core domain is not ready at the edge at which a register read
+samples leaves it unchanged. A high-word write that a core reset cuts off has
+already staged its bytes, and a write that a register reset drops may or may
+not have.
 
 Descriptor lookups have priority at the weight table. An AXI access to the
 window also waits while a descriptor is held in the top for a channel whose
@@ -334,8 +358,11 @@ queue is full, so its response can take up to about one pulse period. A core
 reset during a weight write answers ``SLVERR``, and the entry may or may not
 have been written.
 
-``CARRIER_STEP`` is an unsigned phase step per bin. It is read when a descriptor is accepted, and its value then
-goes with that descriptor.
+``CARRIER_STEP`` is an unsigned phase step per bin. It is read when a
+descriptor is accepted, and its value then goes with that descriptor. A
+descriptor accepted after a ``CARRIER_STEP`` write's response uses the new
+value, one accepted before its address and data were taken uses the old one,
+and one accepted in between uses either.
 
 Profile clip status
 ~~~~~~~~~~~~~~~~~~~
@@ -351,8 +378,9 @@ beat has been summed, however many of its values were limited.
 ``core_clk`` edge, before the profile's ``prof_last`` beat leaves the block.
 A read of ``CLIP`` always returns bit 0 and the count from one ``core_clk``
 edge. Note that ``PROFILE_COUNT`` counts a profile only once it has been
-sent, so the clip count can include up to two profiles that still wait in
-the ping-pong buffers.
+sent, so the clip count can include up to three profiles that are not yet
+sent: two in the ping-pong buffers, and a third of which up to five beats wait
+in the output stage.
 
 A write with ``wstrb[0]`` and ``wdata[0]`` set clears bit 0, once, before the
 write's response. Any other write to ``CLIP`` changes nothing, and no write
@@ -367,9 +395,7 @@ A clearing write acts on one ``core_clk`` edge only, one core period after the
 before the ``reg_clk`` edge at which ``bvalid`` rises. ``awready`` and
 ``wready`` rise together, so address and data are always taken on the same
 edge. A clipped profile counted on the clear's edge or later leaves bit 0 set,
-and one counted earlier is cleared. A read returns ``CLIP`` as it stands after
-the ``core_clk`` edge one core period after its address handshake, which is one
-core period before ``rvalid`` rises.
+and one counted earlier is cleared.
 
 ``CLIP`` is kept in the core domain, like ``STATUS`` and ``PROFILE_COUNT``. A
 core reset clears both fields, ``CLIP`` reads zero while the core domain is in
@@ -497,9 +523,10 @@ written back, so the pulse being accumulated counts as one of the two. It return
 descriptor with zero centers returns a zero profile.
 
 A channel starts up as the top does, three cycles ahead of it. Its
-``cdesc_ready`` and ``cload_ready`` rise together, exactly 266 ``core_clk``
-cycles after the release of ``core_rst_n``, or 5,391 cycles with BIST, and two
-cycles earlier with ``test_mode`` high. Its ``mbist_done`` rises before them.
+``cdesc_ready`` and ``cload_ready`` are first high, together, at the 266th
+rising ``core_clk`` edge after the release of ``core_rst_n``, so a beat can
+transfer on that edge (5,391 with BIST). With ``test_mode`` high they are
+first high two edges earlier. Its ``mbist_done`` rises before them.
 
 Throughput
 ----------
@@ -509,3 +536,8 @@ With M interpolation multipliers a center takes 12 / M cycles, so a pulse of
 readout and at most 28 cycles of pipeline and handshake. With M = 6 that is
 540 cycles, a pulse repetition frequency of 213 kHz. ``ssp_pkg`` sets M in
 ``INTERP_MULTIPLIERS``.
+
+These counts are the period of back-to-back pulses. A composite profile is
+sent once it is whole in its ping-pong buffer. With ``prof_ready`` high, the
+last profile beat of an isolated pulse of n centers therefore leaves
+``n * 12 / M + 576`` cycles after its last descriptor is accepted.
