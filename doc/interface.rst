@@ -353,10 +353,9 @@ already staged its bytes, and a write that a register reset drops may or may
 not have.
 
 Descriptor lookups have priority at the weight table. An AXI access to the
-window also waits while a descriptor is held in the top for a channel whose
-queue is full, so its response can take up to about one pulse period. A core
-reset during a weight write answers ``SLVERR``, and the entry may or may not
-have been written.
+window waits for at most one ``core_clk`` cycle for a lookup, which can delay
+its response by one ``reg_clk`` cycle. A core reset during a weight write
+answers ``SLVERR``, and the entry may or may not have been written.
 
 ``CARRIER_STEP`` is an unsigned phase step per bin. It is read when a
 descriptor is accepted, and its value then goes with that descriptor. A

@@ -121,3 +121,9 @@ to_ns = "steady_end_ns"
 top = "clip_tb"
 files = ["tests/clip/clip_tb.sv"]
 plusargs = ["+test=clear_edge", "+test=reg_reset", "+test=core_reset"]
+
+# Weight access bench
+[[extra_bench]]
+top = "weight_stall_tb"
+files = ["tests/weights/weight_stall_tb.sv"]
+plusargs = ["+test=read +phase=0", "+test=read +phase=1", "+test=write +phase=0", "+test=write +phase=1"]
