@@ -87,21 +87,24 @@ foreach arrival [lsort -real -decreasing -index 0 $arrivals] {
 close $file
 
 # Group the arrivals
-# Memories and other clocks are reported without a limit.
+# Memory clock pins count in the skew of their channel and of the block, as
+# register clock pins do, and their own spread is reported beside. Other
+# clocks are reported without a limit.
 set groups {}
 foreach arrival $arrivals {
   lassign $arrival latency name clock kind
   dict lappend groups insertion $latency
+  if {$clock ne $skew_clock} {
+    dict lappend groups "$clock spread" $latency
+    continue
+  }
+  dict lappend groups "block skew" $latency
+  set channel [lindex [split $name /] 0]
+  if {$channel in $channels} {
+    dict lappend groups "$channel skew" $latency
+  }
   if {$kind eq "memory"} {
     dict lappend groups "memory spread" $latency
-  } elseif {$clock ne $skew_clock} {
-    dict lappend groups "$clock spread" $latency
-  } else {
-    dict lappend groups "block skew" $latency
-    set channel [lindex [split $name /] 0]
-    if {$channel in $channels} {
-      dict lappend groups "$channel skew" $latency
-    }
   }
 }
 
