@@ -97,9 +97,9 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival scan_clk] -max 10.0 [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 [get_ports scan_en]
-  set enable_pins [all_fanout -from [get_ports scan_en] -endpoints_only -flat]
+  set enable_pins [get_pins -hierarchical */SCE]
   if {[llength $enable_pins] == 0} {
-    stop "scan_en reaches no register"
+    stop "no scan enable pin found"
   }
   set paths [find_timing_paths -from [get_ports scan_en] -path_delay max -scenes signoff -group_path_count 1]
   if {[llength $paths] != 1} {
@@ -112,7 +112,7 @@ if {$mode eq "shift"} {
   }
   set points [get_property $path points]
   set settling [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-  puts [format "%s: scan_en setup slack %.3f ns at %s, %.3f ns from the pin, over %d pins" \
+  puts [format "%s: scan_en setup slack %.3f ns at %s, %.3f ns from the pin, %d scan enable pins" \
     $session $enable_slack [get_full_name [get_property $path endpoint]] $settling [llength $enable_pins]]
   dict set values "scan_en setup slack" $enable_slack
 }
