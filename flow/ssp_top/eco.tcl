@@ -130,11 +130,18 @@ puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins
 # Finish by sizing if rebuffering stops
 # Rebuffering a routed net from its global route can stop when a pin has
 # moved off its segments (GRT-0703 on the top at 8.0 ns, run r24). The moves
-# made until then stand, and sizing and swaps go on from there.
-if {[catch {repair_timing_helper -setup} message]} {
+# made until then stand, and sizing and swaps go on from there. Removing a
+# buffer or sizing a cell can stop the same way (run r29), so each stop
+# takes the wires off the nets changed so far before repair goes on, up to
+# four times.
+set options {}
+for {set attempt 1} {[catch {repair_timing_helper -setup {*}$options} message]} {incr attempt} {
+  if {$attempt > 4} {
+    error "setup repair stopped $attempt times, the last on $message"
+  }
   puts "setup repair stopped ($message), going on without buffering"
   puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
-  repair_timing_helper -setup -skip_buffering
+  set options -skip_buffering
 }
 puts "removed [eco_remove_unconnected $snapshot] new cells that drive nothing"
 repair_timing_helper -hold
