@@ -1,6 +1,7 @@
 # Late memory clock in one channel
-# A center bank's clock pin in the third copy gets 1 ns of extra wire delay,
-# which moves it far from every register of its channel.
+# A center bank's clock pin in the third copy gets 0.45 ns of extra wire
+# delay, which puts it past the latest register of its channel by more than
+# the channel's skew allows, while the block's insertion stays within 5.1 ns.
 set memories {}
 foreach cell [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_1P_512x64*"] {
   if {[string match u_channel2/* [get_full_name $cell]]} {
@@ -9,4 +10,4 @@ foreach cell [get_cells -hierarchical * -filter "ref_name =~ RM_IHPSG13_1P_512x6
 }
 set clock_pin [get_pins [lindex [lsort $memories] 0]/A_CLK]
 set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
-set_assigned_delay -from $driver -to $clock_pin 1.0
+set_assigned_delay -net -from $driver -to $clock_pin 0.45
