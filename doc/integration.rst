@@ -195,7 +195,8 @@ skew across the block                    0.717 ns           0.551 ns           0
 
 The figures come from ``make clock-tree`` in run r28, flat across both levels
 on the top's final database and the signed-off channel, with the parasitics
-of their 125 MHz sign-off runs. The convolution engine must match the
+of their 125 MHz sign-off runs. They count register clock pins alone,
+because the check then left the memories' clock pins out of both skews. The convolution engine must match the
 insertion of the delivered block.
 
 Port budgets
@@ -349,9 +350,9 @@ To shift the scan chains:
 1. Set ``test_mode`` high, which selects ``scan_clk`` at every clock root and
    bypasses the reset synchronizers, and hold ``core_rst_n`` and
    ``reg_rst_n`` high.
-2. Set ``scan_en`` high and clock ``scan_clk`` at 40 ns. Drive the inputs
-   10 ns after a ``scan_clk`` edge and strobe the outputs 10 ns before the
-   next one.
+2. Set ``scan_en`` high with ``scan_clk`` stopped, wait at least 10 ns, and
+   clock ``scan_clk`` at 40 ns. Drive the inputs 10 ns after a ``scan_clk``
+   edge and strobe the outputs 10 ns before the next one.
 3. Shift each chain for its length in cycles.
 
 =============  ========================  ===================  ====================
@@ -369,8 +370,25 @@ pass from the ``core_clk`` tree to the ``reg_clk`` tree. The figures come from
 final netlists without delays. Only shift is timed, so capture cycles are
 not covered by the block's constraints.
 
+Sign-off holds ``scan_en`` constant in every mode, so it times no path from
+the pin. The flat timing check times it in the shift mode, driven 10 ns
+after the ``scan_clk`` edge. On the head's layout of run r29 it reaches its
+last scan enable pin 8.538 ns after the block's pin at the slow corner, and
+misses the falling edge that the channels' memory input registers take by
+0.398 ns, so you must change ``scan_en`` only while ``scan_clk`` is
+stopped, as step 2 says. Release 1.2's layout (r28) was not measured this
+way.
+
 Sign-off status
 ---------------
+
+This section gives release 1.2 (tag ``v1.2``, run r28). The head mends a
+weight-table access that waited while ``prof_ready`` was low (see the
+interface specification, Weight table and descriptors) and is not signed
+off. In its run r29 the channel passes as in r28, and the top misses setup
+by 0.203 ns on one BIST path at 125 MHz and clock slew (157 ps against
+150 ps) on one pin at both grades. The flat clock tree counts memory clock
+pins from r29 on, and reads 1.278 ns of skew across the block there.
 
 Both levels pass sign-off in run r28. Each passes its ``signoff`` run at
 125 MHz (``ssp_channel_125`` and ``ssp_top_125``) on its ECO's final

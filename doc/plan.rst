@@ -138,6 +138,11 @@ mode       case analysis                                 clocks                 
            ``mbist_en`` = 1                              ``reg_clk``
 =========  ============================================  ======================  ===============================
 
+Every sign-off mode holds ``scan_en`` constant, so no sign-off run times a
+path from it. The flat timing check releases it in the shift mode, drives it
+10 ns after the ``scan_clk`` edge as the tester does, and times it to every
+scan flop and clock gate of both levels.
+
 Each reset is synchronized to its own clock in the top and in every channel,
 and asserts and releases on an edge of that clock, so recovery and removal are
 timed paths. Both clocks keep running through a reset. What a reset of one

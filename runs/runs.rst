@@ -52,6 +52,9 @@ r27    channel, balance extracted  sign-off     +0.24     0.00      +0.05     0 
 r27    top at 8.0 ns               sign-off     +0.29     0.00      +0.07     0         0      541,000
 r28    channel, clean clone        sign-off     +0.24     0.00      +0.05     0         0      624,000
 r28    top, clean clone            sign-off     +0.29     0.00      +0.07     0         0      541,000
+r29    top, lookup at acceptance   global rt.                                 25
+r29    channel, clean clone        sign-off     +0.24     0.00      +0.05     0         0      624,000
+r29    top, Metal2 and Metal4      sign-off     -0.20     -0.20     +0.01     0         0      562,000
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 - `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.
@@ -106,3 +109,8 @@ r28    top, clean clone            sign-off     +0.29     0.00      +0.07     0 
 - `r28 <r28_release_run.rst>`_, release 1.2 rebuilt by ``make signoff``
   from a clean clone to r27's figures, each top grade's power counted with its
   own grade's channel run, and the kit's extra rules on both GDS files.
+- `r29 <r29_mended_run.rst>`_, the head's four mends (weight lookup at
+  acceptance, memory clock pins in the skew, verdicts from each run's own
+  files, ``scan_en`` timed flat) from a clean clone: the channel signed off
+  as in r28, the top open on one BIST setup path and one clock pin's slew,
+  and the flat scripts open on block skew, output hold and ``scan_en``.

@@ -18,23 +18,27 @@ register map and `ID` (0x5353_5002). Software sees no difference. The same
 final databases are also judged at 115 MHz with release 1.0's limits, so the
 block drops into either grade's slot.
 
-Release 1.2 is signed off and tagged `v1.2`. Run r28, a `make signoff` on a
-clean clone of `79c27da` with an empty build folder, built both levels again
-to the same figures as r27, and gave SIGNOFF PASS for `ssp_channel_125`,
-`ssp_channel`, `ssp_top_125` and `ssp_top` on the same databases, with the
-top's two runs made again at `ffa5f04`, which counts each channel copy with
-its own grade's power. `signoff run --release` passed for `ssp_channel_125`
-and `ssp_top_125`. The channel closed at +0.237 ns of setup and +0.049 ns of
-hold at 125 MHz, the top at +0.292 ns and +0.069 ns. The project's scripts
-passed on those databases: scan shift through every chain, flat timing on
-the platform's Liberty 0.1.3, the flat clock tree (0.583 ns of skew inside a
-channel against 0.6 ns), utilization and the combined IR drop. Two items
-stay open. Flat timing on the kit's Liberty 0.1.4, the second figure, still
-misses setup by 0.033 ns on the interpolator's range sums after three
-attempts. The kit's extra-rules DRC, which `signoff` runs flat on one thread,
-does not finish on the top's GDS within a working session, so that row is
-open against the tool, and `make extra-drc` (the kit's deck in its
-hierarchical mode) stands in for it.
+Release 1.2 is signed off and tagged `v1.2` (commit `54f6691`, run r28),
+on the RTL before the weight-lookup mend below. Its figures stay in
+[runs/r28_release_run.rst](runs/r28_release_run.rst).
+
+The head is not signed off. It mends four faults of release 1.2: a weight
+table access over AXI waited for as long as `prof_ready` was low, because
+the top looked up a descriptor's weights only when the descriptor moved into
+its channel's slot (the lookup now follows acceptance, and
+`tests/weights/weight_stall_tb.sv` tests it); the flat clock-tree check left
+every memory clock pin out of the skew limits; `make signoff` could pass on
+an earlier run's logs; and no check timed `scan_en`. Run r29, a `make
+signoff` on a clean clone with an empty build folder, advanced to `ffdcc67`
+as the two flow fixes of the run landed, rebuilt both levels ([runs/r29_mended_run.rst](runs/r29_mended_run.rst)). The
+channel, whose sources did not change, came out as in r28 and gives SIGNOFF
+PASS at both grades. The top is open at both grades. At 125 MHz one BIST
+path misses setup by 0.203 ns, and at both grades one clock pin's slew is
+157 ps against 150 ps. The project's scripts then found the top's own
+registers 1.28 ns apart from the channels' (0.8 ns allowed), hold misses of
+up to 0.155 ns at the profile output in flat timing, and `scan_en` 0.398 ns
+late at a channel's memory input registers in the shift mode. These are the
+next work. Every item stands in `tb/pending`.
 
 Release 1.1 is tag `v1.1` (commit `dcfeb10`, run r19) and release 1.0 is
 tag `v1.0` (commit `747ac5e`, run r17). Their figures stay in
@@ -50,8 +54,9 @@ patched bench and model, which the tag keeps only as patches in
 
 An RTL change needs a reason from a report, a review or a failing test,
 named in its commit. Release 1.2 changes the top's register slices and
-descriptor bus (finding G2 of `doc/design_review.rst`), and nothing else in
-the RTL. A retiming of the channel's datapath for 8.0 ns was tried and taken
+descriptor bus (finding G2 of `doc/design_review.rst`). The head also
+changes the weight lookup in `desc_dist` and `weight_table`, for the weight
+bench that failed on `v1.2`. A retiming of the channel's datapath for 8.0 ns was tried and taken
 back, because sign-off's RTL check could not match it (runs r20 and r22).
 
 ## What changed from release 1.1
@@ -64,38 +69,39 @@ back, because sign-off's RTL check could not match it (runs r20 and r22).
 | register slices | clock gates enabled by the accepted beat, from across the strip | clock gates enabled from the slice's own flops and the channel's ready; the descriptor bus register clocked only on a send |
 | top database | release 1.0's top with the clip status ECO | rebuilt from the RTL at 8.0 ns |
 | channel database | release 1.0's | rebuilt from the same RTL at 8.0 ns |
-| flow | | repair buffer chains removed, cells moved off the macros before legalization, the channel's SRAM registers placed at their pins, the flow's asynchronous input delays counted from the clock, the channel's `scan_en` setup left to shift mode |
+| flow | | repair buffer chains removed, cells moved off the macros before legalization, the channel's SRAM registers placed at their pins, the flow's asynchronous input delays counted from the clock, the channel's `scan_en` setup left untimed at speed |
 | ECO | | the channel's register tree balanced before routing and again on its extracted wiring, registers short of setup given a later clock in up to three passes, the channel timed on the kit's Liberty 0.1.4, capacitance counted within 3% of its limit, leftover hold endpoints given a delay cell, cells with every signal pin open removed |
 | `CLIP` clear | edge not specified | acts on the core edge one core period after the write's `reg_clk` handshake edge, tested by an extra bench |
 | open items | `signoff/pending` | `tb/pending` |
+| weight-table access over AXI | waits while a descriptor is held for a full channel, up to about a pulse period | the same in `v1.2`; at the head, at most one core cycle for a descriptor's lookup |
 
 ## Targets and results
 
-Each figure names the run that made it: run r28, `make signoff` on a clean
-clone of `79c27da`, with the top's sign-off runs made again at `ffa5f04` (see
-[runs/r28_release_run.rst](runs/r28_release_run.rst)). Every figure equals
-that of run r27, which built the same databases.
+The head's figures come from run r29, `make signoff` on a clean clone of
+`ffdcc67` with an empty build folder (see
+[runs/r29_mended_run.rst](runs/r29_mended_run.rst)). Release 1.2's come from
+run r28 (`v1.2`), whose clock-tree figures count register clock pins alone.
 
-| target | specification | measured | status |
-|---|---|---|---|
-| core clock, slow corner | 8.0 ns (125 MHz), and 8.695 ns with release 1.0's limits | channel +0.237 / +0.885 ns; top +0.292 / +0.764 ns; flat +0.258 ns with Liberty 0.1.3 (sign-off's), -0.033 ns with the kit's 0.1.4 (second figure, TNS -0.200 ns) | met on 0.1.3; 0.1.4 misses |
-| hold, fast corner | 0.05 ns uncertainty | channel +0.049 ns, top +0.069 ns; flat +0.021 ns (0.1.3), +0.013 ns (0.1.4) | met |
-| electrical | Liberty limits | both levels clean | met |
-| structure | no undriven net | both levels clean; the top's ECO removed the buffer `wire8982` that r25 left with no net on either pin | met |
-| insertion, slow corner | at most 5.1 ns | 4.365 ns flat (`make clock-tree`) | met |
-| skew within a channel | 0.6 ns | 0.583 ns slow, 0.408 ns fast, flat | met |
-| skew across the block | 0.8 ns | 0.717 ns slow, 0.551 ns fast | met |
-| channel utilization | 53% (52% to 54%) before the clock tree | 52.4% placed, 56.0% routed (`make utilization`) | met |
-| static IR drop | 0.7% channel, 0.9% top | channel 0.125%; top 0.287% (3.44 mV) | met |
-| combined IR, 1.25 x power | 2% (24 mV) per rail | VDD 6.11 mV, VSS 4.78 mV (`make ir-combined`) | met |
-| scan shift | every chain | channel 4 chains, top 20 chains (up to 1,071 cycles) | met |
-| throughput, M = 3 | at most 796 cycles a pulse | 772 cycles, 162 kHz at 125 MHz (`FIGURE pulse_cycles`) | met |
-| cycles from reset to ready | 266 (channel), 269 (top); 5,391 and 5,394 with BIST | the locked bench's `core_reset` and `mbist` runs pass | met |
-| mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | channel 27 of 30, 19 of 20, 100% and 100% | met |
-| DRC, LVS | clean | both levels clean with the kit's main rules | met |
-| stricter antenna deck | ratio up to 220 may stand | channel none over 200; top 9 gates in four groups, worst 219.10 | met |
-| hand-off | built in the release run | built from r28 (`make handoff HANDOFF_CHANNEL_RUN=r28 HANDOFF_TOP_RUN=r28 HANDOFF_BUILD=`) | met |
-| extra-rules DRC | once on the final GDS | channel: `signoff` passes, 0 markers (6,485 s); top: `signoff`'s flat run does not end within a session, and `make extra-drc`, which stands in, had not finished after 3.4 hours on it | open (tool) |
+| target | specification | head, run r29 | status at head | release 1.2, run r28 |
+|---|---|---|---|---|
+| core clock, slow corner | 8.0 ns (125 MHz), and 8.695 ns with release 1.0's limits | channel +0.237 / +0.885 ns; top -0.203 / +0.089 ns; flat -0.203 ns with Liberty 0.1.3 | top misses at 125 MHz | channel +0.237 / +0.885 ns, top +0.292 / +0.764 ns, flat +0.258 ns (0.1.3), -0.033 ns (0.1.4) |
+| hold, fast corner | 0.05 ns uncertainty | channel +0.049 ns, top +0.010 ns; flat -0.155 ns (TNS -3.989 ns) at `prof_data` | flat misses | channel +0.049 ns, top +0.069 ns, flat +0.021 ns |
+| clock slew | 150 ps | channel clean; top 157.34 ps at one pin (typical corner) | misses | both clean |
+| `scan_en` in shift mode, flat | by the next active scan clock edge | -0.398 ns at a channel's falling-edge memory input register, 8.538 ns from the pin | misses | not timed |
+| insertion, slow corner | at most 5.1 ns | 4.832 ns flat (`make clock-tree`) | met | 4.365 ns |
+| skew within a channel | 0.6 ns | 0.581 ns slow, 0.404 ns fast, memory clock pins included | met | 0.583 / 0.408 ns, registers only |
+| skew across the block | 0.8 ns | 1.278 ns slow, 0.896 ns fast, memory clock pins included | misses | 0.717 / 0.551 ns, registers only |
+| channel utilization | 53% (52% to 54%) before the clock tree | 52.4% placed, 56.0% routed (`make utilization`) | met | the same |
+| static IR drop | 0.7% channel, 0.9% top | channel 0.125%; top 0.283% (3.39 mV) | met | 0.125%, 0.287% |
+| combined IR, 1.25 x power | 2% (24 mV) per rail | VDD 6.12 mV, VSS 4.77 mV (`make ir-combined`) | met | 6.11, 4.78 mV |
+| scan shift | every chain | channel 4 chains, top 20 chains (up to 1,084 cycles) | met | met |
+| throughput, M = 3 | at most 796 cycles a pulse | 772 cycles, 162 kHz at 125 MHz (`FIGURE pulse_cycles`) | met | 772 cycles |
+| cycles from reset to ready | 266 (channel), 269 (top); 5,391 and 5,394 with BIST | the locked bench's `core_reset` and `mbist` runs pass | met | met |
+| mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | channel 27 of 30, 19 of 20; top 26 of 30, 16 of 20; 100% and 100% | met | met |
+| DRC, LVS | clean | both levels clean with the kit's main rules | met | met |
+| stricter antenna deck | ratio up to 220 may stand | not run on r29's GDS | not run | channel none over 200, top worst 219.10 |
+| hand-off | built in the release run | not built from r29 | not run | built from r28 |
+| extra-rules DRC | once on the final GDS | channel: not run again on r29's GDS (r28: 0 markers); top: `signoff`'s flat run on r29's GDS started at 20:20 and had not ended when this record was written | open (tool) | channel 0 markers; top unfinished |
 
 Every miss stands in `tb/pending` with its figure and cause.
 
@@ -121,12 +127,13 @@ The test command, which CI runs from a clean checkout (9 minutes on 15 cores):
     make ci
 
 It runs `signoff run --only lock,design,bench,mutants,coverage` on both
-levels' 125 MHz configurations, with the extra bench `tests/clip/clip_tb.sv`
-in the top's mutants and coverage, the Icarus four-state start-up check
+levels' 125 MHz configurations, with the extra benches `tests/clip/clip_tb.sv`
+and `tests/weights/weight_stall_tb.sv` in the top's mutants and coverage, the Icarus four-state start-up check
 (`tests/xcheck/run.sh`), the channel flow through placement at 8.0 ns with
 its placed checks and the bad inputs that each check must catch (`make
 check-cases`), the bad input of the extra-rules stand-in (`make
-extra-drc-cases`), the channel's views from its placed database and the top's
+extra-drc-cases`), the bad inputs of the sign-off verdict (`make
+verdict-cases`), the channel's views from its placed database and the top's
 synthesis, `signoff run --early` on both levels, and the mutant proofs.
 
 The constraints read the core period from the environment variable
@@ -143,10 +150,10 @@ Other targets:
 |---|---|
 | `make ssp_channel-eco`, `make ssp_top-eco` | routed databases and GDS under `build/`, the ECO stage's output in each level's `eco` variant |
 | `make ssp_channel-abstract` | the channel's LEF and Liberty, one corner a session |
-| `make signoff` | both levels to GDS, `signoff run` of all four configurations with their figures recorded in `runs/signoff.csv`, then the scripts below |
+| `make signoff` | both levels to GDS, `signoff run` of all four configurations with their figures recorded in `runs/signoff.csv`, then the scripts below; each configuration passes only on its own run's exit status, log and report (`flow/check/verdicts.sh`) |
 | `make ssp_channel-trial`, `make ssp_top-trial` | the placed level's slack histogram and the worst path of every unit, in `3_place_trial.rpt` |
 | `make scan`, `make scan-cases` | scan shift simulation of both levels' final netlists, and its bad input |
-| `make flat-timing`, `make clock-tree` | timing, clock skew and insertion flat across both levels, from the sign-off runs' netlists and parasitics |
+| `make flat-timing`, `make clock-tree` | timing, clock skew and insertion flat across both levels, from the sign-off runs' netlists and parasitics; the shift sessions also time `scan_en` from the tester, and memory clock pins count in both skews |
 | `make utilization`, `make ir-maps`, `make levels-cases` | utilization of both levels, per-rail IR maps into `runs/`, and the bad inputs of these scripts |
 | `make ir-combined`, `make ir-combined-cases` | the block's drop, the top's at each channel copy added to the channel's own, at 1.25 times the power, and its bad inputs |
 | `make equiv-mutants` | the proofs that four of the channel's surviving mutants change no output |
@@ -172,7 +179,27 @@ channel at eight threads.
 
 ## Known weaknesses
 
-- Flat timing across both levels passes on the platform's Liberty 0.1.3,
+- The head's top (r29) misses the items in the table above. The top's own
+  registers reach 3.555 to 4.608 ns at the slow corner and the channels'
+  up to 4.832 ns, against 4.365 ns for both in r28, and the trunk buffer
+  that drives the east pair of channels switched 0.45 ns later after the
+  ECO (2.604 ns) than on the routed database (2.155 ns). Why was not
+  found in this run; the ECO's new straps at the hot spots rerouted 90
+  nets below them, and the trunk's among them was not checked. The setup
+  miss is a half-period BIST path from `u_top_mbist` into the weight
+  table's falling-edge registers across 2.5 ns of wire, which the ECO can
+  only size once rebuffering stops on GRT-0703 (three stops in r29). The
+  slew miss is on a copy of a last tree buffer that the clock balance step
+  places at the centre of the east half of its sinks by x, one of them far
+  from it.
+- The weight bench accepts no descriptor while it times the stalled
+  accesses, so the one core cycle that a lookup can take from an AXI
+  access to the table is not exercised by it, and the response delay of
+  one `reg_clk` cycle that the interface specification allows for it was
+  not seen at the ports.
+- `scan_en` is timed only by the project's flat check, not by sign-off,
+  whose shift mode holds it at 1.
+- In release 1.2 (r28), flat timing across both levels passes on the platform's Liberty 0.1.3,
   which sign-off reads (setup +0.258 ns, hold +0.021 ns in r27), but the
   kit's later 0.1.4 reads setup -0.033 ns (TNS -0.200 ns) on the
   interpolator's range sums, so release 1.2 still rests on the older
