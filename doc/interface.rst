@@ -538,5 +538,5 @@ readout and at most 28 cycles of pipeline and handshake. With M = 6 that is
 
 These counts are the period of back-to-back pulses. A composite profile is
 sent once it is whole in its ping-pong buffer. With ``prof_ready`` high, the
-last profile beat of an isolated pulse of n centers therefore leaves
-``n * 12 / M + 576`` cycles after its last descriptor is accepted.
+last profile beat of an isolated pulse of n centers therefore leaves at most
+``n * 12 / M + 573`` cycles after its last descriptor is accepted.
