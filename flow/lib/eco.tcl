@@ -3,6 +3,9 @@
 # Extraction session
 set ::eco_extract_script [file join [file dirname [file normalize [info script]]] extract.tcl]
 
+# Whether incremental global routing keeps the wiring of unchanged clock nets
+set ::eco_keep_clock_wiring 0
+
 proc eco_fail {message} {
   puts "FAIL $message"
   exit 1
@@ -522,6 +525,56 @@ proc eco_remove_unconnected {snapshot} {
   return $removed
 }
 
+# Copy the wiring of every clock net that the edits left unchanged
+# Ending incremental global routing took the wires off the top's clock
+# trunk centre net, whose pins no edit had touched, and the detailed
+# router brought it back 1 mm longer by way of the south edge. The
+# channels and the taps on the trunk's arms then clocked 0.45 ns later
+# than the taps at the centre (run r29). Each copy is held on a net
+# without pins until the wiring is put back.
+proc eco_keep_clock_wires {snapshot} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  foreach net [eco_changed_nets $snapshot] {
+    dict set changed [$net getName] 1
+  }
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]]} {
+      continue
+    }
+    set holder [odb::dbNet_create $block eco_kept_[llength $kept]]
+    [odb::dbWire_create $holder] append [$net getWire]
+    lappend kept $net $holder
+  }
+  return $kept
+}
+
+# Put back the wiring that global routing took off a kept clock net
+proc eco_restore_clock_wires {kept} {
+  set restored 0
+  foreach {net holder} $kept {
+    if {[$net getWire] eq "NULL"} {
+      [odb::dbWire_create $net] append [$holder getWire]
+      incr restored
+    }
+    odb::dbNet_destroy $holder
+  }
+  return $restored
+}
+
+# End incremental global routing, keeping unchanged clock wiring if set
+proc eco_end_global_route {snapshot} {
+  set kept {}
+  if {$::eco_keep_clock_wiring} {
+    set kept [eco_keep_clock_wires $snapshot]
+  }
+  global_route -end_incremental
+  if {$::eco_keep_clock_wiring} {
+    puts "put back the wiring of [eco_restore_clock_wires $kept] of [expr {[llength $kept] / 2}] unchanged clock nets"
+  }
+}
+
 # Remove the detailed wiring of nets, so that the router routes them again
 proc eco_unroute {nets} {
   set count 0
@@ -764,7 +817,7 @@ proc eco_repair_extracted {log_stem route_args setup_target hold_target {skew_cl
     puts "placed [eco_partition_antennas $snapshot] antenna diodes at the partitions"
     eco_legalize $snapshot
     puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
-    global_route -end_incremental
+    eco_end_global_route $snapshot
     eco_detailed_route $::env(LOG_DIR)/${log_stem}_$round.log {*}$route_args
     for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas]} {incr antenna_round} {
       repair_antennas

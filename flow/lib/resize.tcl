@@ -73,6 +73,57 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Run the channels' scan enable on a line of its own
+# Left to repair, scan_en reached u_channel2's pin 3.7 ns after the block's
+# through fanout buffers of drive 1 and 2 at up to 0.5 ns of slew, and the
+# channel's falling-edge memory input registers took it 0.398 ns late in
+# the flat shift timing (run r29). As on the clock trunk, buf_16 stations
+# 800 um apart carry it along the strip below the channel pins, each
+# station taking the pins nearest to it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set port_loads [lmap iterm [$scan_enable getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+if {[llength $port_loads] == 1 && ![[[[lindex $port_loads 0] getInst] getMaster] isBlock]} {
+  set scan_enable [[[[lindex $port_loads 0] getInst] getFirstOutput] getNet]
+}
+set channel_pins {}
+foreach iterm [$scan_enable getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "ssp_channel"} {
+    lassign [$iterm getAvgXY] found x y
+    lappend channel_pins [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+if {[llength $channel_pins] != 4} {
+  error "scan_en reaches [llength $channel_pins] channel pins, not four"
+}
+lassign [[$scan_enable getFirstOutput] getAvgXY] found root_x root_y
+set line_y [expr {[lindex $channel_pins 0 1] - 20 * $dbu}]
+set last_x [tcl::mathfunc::max {*}[lmap pin $channel_pins {lindex $pin 0}]]
+set step [expr {800 * $dbu}]
+set stations {}
+for {set x $root_x} {$x < $last_x} {incr x $step} {
+  lappend stations $x
+}
+set nearest [dict create]
+foreach pin $channel_pins {
+  set distances [lmap x $stations {expr {abs($x - [lindex $pin 0])}}]
+  dict lappend nearest [lsearch $distances [tcl::mathfunc::min {*}$distances]] [lindex $pin 2]
+}
+set next ""
+for {set index [expr {[llength $stations] - 1}]} {$index >= 0} {incr index -1} {
+  set loads [expr {[dict exists $nearest $index] ? [dict get $nearest $index] : {}}]
+  if {$next ne ""} {
+    lappend loads $next
+  }
+  set station [insert_buffer -buffer_cell sg13g2_buf_16 -net [$scan_enable getName] \
+    -load_pins [lmap name $loads {sta::find_pin $name}] \
+    -location [list [expr {double([lindex $stations $index]) / $dbu}] [expr {double($line_y) / $dbu}]] \
+    -buffer_name scan_enable_station -net_name scan_enable_line]
+  set next [get_full_name $station]/A
+}
+puts "scan_en: [llength $stations] stations carry it to the four channel pins"
+
 # Place each macro pin's tie beside its pin
 # Global placement left the weight table's 129 ties about 330 um east of its
 # pins, beyond the table, so their nets crossed it and overflowed global

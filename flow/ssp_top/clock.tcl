@@ -118,7 +118,9 @@ puts "clock balance: $split tree nets split to a fanout of 8"
 # and leaves its buffer in the middle of the region, up to 900 um from its
 # registers, whose clock slew then breaks the limit. Such a buffer moves to
 # the middle of its sinks. If they still spread too far, a copy of it on the
-# same input net takes the east half. Neither adds a level to the tree.
+# same input net takes the far half along their longer extent. Neither adds
+# a level to the tree. Split by x alone, a copy took two registers 1.2 mm
+# apart in y and broke the slew limit on 0.256 pF of wire (run r29).
 set reach [expr {150 * $dbu}]
 set moved 0
 set copied 0
@@ -134,20 +136,24 @@ foreach inst [$block getInsts] {
   }
   set parent [[$inst findITerm A] getNet]
   if {[reach_of $sinks {*}[centre_of $sinks]] > $reach && [llength $sinks] > 1 && [llength [loads $parent]] < 8} {
-    set sinks [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [$iterm getAvgXY] 1] $iterm}]]
+    set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
     set half [expr {[llength $sinks] / 2}]
-    set east [lmap sink [lrange $sinks $half end] {lindex $sink 1}]
+    set far [lmap sink [lrange $sinks $half end] {lindex $sink 1}]
     set sinks [lmap sink [lrange $sinks 0 $half-1] {lindex $sink 1}]
     set copy [odb::dbInst_create $block [$inst getMaster] clock_copy_$copied]
     set copy_net [odb::dbNet_create $block clock_copy_net_$copied]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect $parent
     [$copy getFirstOutput] connect $copy_net
-    foreach iterm $east {
+    foreach iterm $far {
       $iterm disconnect
       $iterm connect $copy_net
     }
-    $copy setLocation {*}[centre_of $east]
+    $copy setLocation {*}[centre_of $far]
     $copy setPlacementStatus PLACED
     incr copied
   }

@@ -152,8 +152,11 @@ puts "placed [eco_partition_antennas $snapshot] antenna diodes at the channels"
 eco_legalize $snapshot
 
 # Reroute each net whose pins the edits changed or moved
+# The clock nets that no edit changed keep their wiring, so that the trunk
+# and the tree stay as they were balanced.
 puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
-global_route -end_incremental
+set ::eco_keep_clock_wiring 1
+eco_end_global_route $snapshot
 
 # Route, and repair antennas on the new wires
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]

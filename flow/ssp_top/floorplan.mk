@@ -22,8 +22,11 @@ export PRE_IO_PLACEMENT_TCL = $(BLOCK_DIR)/pins.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/global_route.tcl
 
 # Placement
-# The strip's test mode and reset nets span millimetres, so they get their
-# own repair and buffer trees ahead of the stock repair.
+# Gates that synthesis shares between the memory wrappers are copied for
+# each wrapper before the first placement. The strip's test mode and reset
+# nets span millimetres, so they get their own repair and buffer trees ahead
+# of the stock repair.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/place.tcl
 export PRE_RESIZE_TCL = $(FLOW_LIB)/resize.tcl
 
 # Clock tree
