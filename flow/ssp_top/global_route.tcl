@@ -6,8 +6,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 
 # Give back some Metal2 and Metal3
 # The top's cells fill about a seventh of its free area, so pin access needs
-# less of those layers than in the channel.
-set_global_routing_layer_adjustment Metal2 0.4
+# less of those layers than in the channel. At 0.4 on Metal2, two nets from
+# the strip to the spine went over the weight table's west edge, where no
+# track is free, and left 5 gcells over capacity (run r30).
+set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 
 # Give back some Metal4 for the spine's north-south nets
