@@ -132,15 +132,18 @@ puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins
 # moved off its segments (GRT-0703 on the top at 8.0 ns, run r24). The moves
 # made until then stand, and sizing and swaps go on from there. Removing a
 # buffer or sizing a cell can stop the same way (run r29), so each stop
-# takes the wires off the nets changed so far before repair goes on, up to
-# four times.
+# takes the wires off the nets changed so far before repair goes on. In run
+# r30 it stopped five times, each attempt gaining some slack (0.011 to
+# 0.183 ns on the estimates), so it goes on up to twelve times and then
+# leaves the rest to the rounds on the extracted wiring.
 set options {}
 for {set attempt 1} {[catch {repair_timing_helper -setup {*}$options} message]} {incr attempt} {
-  if {$attempt > 4} {
-    error "setup repair stopped $attempt times, the last on $message"
-  }
   puts "setup repair stopped ($message), going on without buffering"
   puts "unrouted [eco_unroute [eco_changed_nets $snapshot]] nets with changed pins"
+  if {$attempt == 12} {
+    puts "setup repair stopped $attempt times, the rest is left to the rounds on the extracted wiring"
+    break
+  }
   set options -skip_buffering
 }
 puts "removed [eco_remove_unconnected $snapshot] new cells that drive nothing"
