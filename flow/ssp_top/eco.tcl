@@ -2,6 +2,28 @@
 
 source [file join [file dirname [info script]] .. lib eco.tcl]
 
+# Repair nets over the fanout limit with those over slew or capacitance
+# The antenna repair's diodes count as loads. In a replay of r29's ECO they
+# left a buffer of the core reset's tree driving 11 pins against 8, which
+# the rounds on the extracted wiring did not repair.
+rename eco_limit_nets eco_slew_capacitance_nets
+proc eco_limit_nets {} {
+  set nets [dict create]
+  foreach net [eco_slew_capacitance_nets] {
+    dict set nets [get_full_name $net] $net
+  }
+  with_output_to_variable report {report_check_types -max_fanout -violators}
+  foreach line [split $report \n] {
+    if {[string match *VIOLATED* $line]} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet [lindex $line 0]]]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 # Hot-spot rule
 # The top's share of the drop budget is 10.8 mV at the workload's power.
 # Drops are taken at 1.25 times that power, where a hot spot reaches a fifth
