@@ -141,7 +141,10 @@ mode       case analysis                                 clocks                 
 Every sign-off mode holds ``scan_en`` constant, so no sign-off run times a
 path from it. The flat timing check releases it in the shift mode, drives it
 10 ns after the ``scan_clk`` edge as the tester does, and times it to every
-scan flop and clock gate of both levels.
+scan flop and clock gate of both levels. In the top, the four channel pins
+take it from a line of ``sg13g2_buf_16`` stations 800 µm apart below the
+channels, because the falling-edge memory input registers inside each
+channel must have it within half a scan clock period.
 
 Each reset is synchronized to its own clock in the top and in every channel,
 and asserts and releases on an edge of that clock, so recovery and removal are
@@ -330,7 +333,11 @@ mirror images, and every pin sees the same delay and slew by construction.
 The trunk buffers are fixed at stations at most 1,000 µm apart, and each
 channel pin has a leaf buffer of its own, whose only load is the pin's
 0.113 pF. Clock nets are routed on Metal4 and Metal5 and estimated there. The
-flow stops if a new channel abstract moves a clock pin off the symmetry.
+flow stops if a new channel abstract moves a clock pin off the symmetry. The
+top's ECO keeps the routed wiring of every clock net that its edits leave
+unchanged, because ending its incremental global routing takes the wires
+off some such nets, and rerouted around the strip's congestion the trunk's
+centre net made the arms 0.45 ns late (run r29).
 
 The top's own registers hang on taps: a pair below each leaf and one at the
 centre. Of each pair, one tap takes the registers and memories nearest it and
@@ -676,7 +683,10 @@ is ample. The logic in front of the falling-edge register also has only that
 short half period, about 2.7 ns once the registers at both ends are paid
 for. A unit therefore computes a macro's
 address and data in the cycle before and passes them to the wrapper through
-little logic.
+little logic. Synthesis merges the gates that several wrappers build alike
+from the same inputs, such as the BIST memory enable of the top's three
+256x64 wrappers, and the top's placement then gives each wrapper a copy of
+its own, so that no such gate serves memories millimetres apart.
 
 The kit has no falling-edge flip-flop, so each is a rising-edge flip-flop
 behind a clock inverter. Every macro is clocked from the same leaf buffer as

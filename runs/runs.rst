@@ -55,6 +55,9 @@ r28    top, clean clone            sign-off     +0.29     0.00      +0.07     0 
 r29    top, lookup at acceptance   global rt.                                 25
 r29    channel, clean clone        sign-off     +0.24     0.00      +0.05     0         0      624,000
 r29    top, Metal2 and Metal4      sign-off     -0.20     -0.20     +0.01     0         0      562,000
+r30    top, mended flow            global rt.                                 5
+r30    channel, clean clone        sign-off     +0.24     0.00      +0.05     0         0      624,000
+r30    top, Metal2 at 0.3          sign-off     +0.22     0.00      +0.04     0         0      559,000
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 - `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.
@@ -114,3 +117,9 @@ r29    top, Metal2 and Metal4      sign-off     -0.20     -0.20     +0.01     0 
   files, ``scan_en`` timed flat) from a clean clone: the channel signed off
   as in r28, the top open on one BIST setup path and one clock pin's slew,
   and the flat scripts open on block skew, output hold and ``scan_en``.
+- `r30 <r30_top_mend_run.rst>`_, the top's flow mended where r29's misses
+  came from (clock wiring kept through the ECO's global routing, a BIST gate
+  copied per memory, the clock copy split along the longer extent, a
+  ``scan_en`` line to the channels) and both levels rebuilt from a clean
+  clone: every sign-off configuration passes, and flat timing misses the
+  shift mode on ``scan_en`` and the hold of two AXI outputs.

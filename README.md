@@ -28,17 +28,14 @@ the top looked up a descriptor's weights only when the descriptor moved into
 its channel's slot (the lookup now follows acceptance, and
 `tests/weights/weight_stall_tb.sv` tests it); the flat clock-tree check left
 every memory clock pin out of the skew limits; `make signoff` could pass on
-an earlier run's logs; and no check timed `scan_en`. Run r29, a `make
-signoff` on a clean clone with an empty build folder, advanced to `ffdcc67`
-as the two flow fixes of the run landed, rebuilt both levels ([runs/r29_mended_run.rst](runs/r29_mended_run.rst)). The
-channel, whose sources did not change, came out as in r28 and gives SIGNOFF
-PASS at both grades. The top is open at both grades. At 125 MHz one BIST
-path misses setup by 0.203 ns, and at both grades one clock pin's slew is
-157 ps against 150 ps. The project's scripts then found the top's own
-registers 1.28 ns apart from the channels' (0.8 ns allowed), hold misses of
-up to 0.155 ns at the profile output in flat timing, and `scan_en` 0.398 ns
-late at a channel's memory input registers in the shift mode. These are the
-next work. Every item stands in `tb/pending`.
+an earlier run's logs; and no check timed `scan_en`. Run r30, a `make
+signoff` on a clean clone with an empty build folder, rebuilt both levels
+with the top's flow mended ([runs/r30_top_mend_run.rst](runs/r30_top_mend_run.rst)).
+All four sign-off configurations give SIGNOFF PASS, and the scan, clock-tree,
+utilization and IR scripts pass. Flat timing fails in the shift mode alone:
+`scan_en` reaches the channels' falling-edge memory input registers 0.860 ns
+late at the slow corner, and two AXI outputs miss hold by up to 0.007 ns at
+the fast corner. Both stand in `tb/pending`.
 
 Release 1.1 is tag `v1.1` (commit `dcfeb10`, run r19) and release 1.0 is
 tag `v1.0` (commit `747ac5e`, run r17). Their figures stay in
@@ -77,31 +74,32 @@ back, because sign-off's RTL check could not match it (runs r20 and r22).
 
 ## Targets and results
 
-The head's figures come from run r29, `make signoff` on a clean clone of
-`ffdcc67` with an empty build folder (see
-[runs/r29_mended_run.rst](runs/r29_mended_run.rst)). Release 1.2's come from
+The head's figures come from run r30, `make signoff` on a clean clone of
+`f991a45` with an empty build folder (see
+[runs/r30_top_mend_run.rst](runs/r30_top_mend_run.rst)). Release 1.2's come from
 run r28 (`v1.2`), whose clock-tree figures count register clock pins alone.
 
-| target | specification | head, run r29 | status at head | release 1.2, run r28 |
+| target | specification | head, run r30 | status at head | release 1.2, run r28 |
 |---|---|---|---|---|
-| core clock, slow corner | 8.0 ns (125 MHz), and 8.695 ns with release 1.0's limits | channel +0.237 / +0.885 ns; top -0.203 / +0.089 ns; flat -0.203 ns with Liberty 0.1.3 | top misses at 125 MHz | channel +0.237 / +0.885 ns, top +0.292 / +0.764 ns, flat +0.258 ns (0.1.3), -0.033 ns (0.1.4) |
-| hold, fast corner | 0.05 ns uncertainty | channel +0.049 ns, top +0.010 ns; flat -0.155 ns (TNS -3.989 ns) at `prof_data` | flat misses | channel +0.049 ns, top +0.069 ns, flat +0.021 ns |
-| clock slew | 150 ps | channel clean; top 157.34 ps at one pin (typical corner) | misses | both clean |
-| `scan_en` in shift mode, flat | by the next active scan clock edge | -0.398 ns at a channel's falling-edge memory input register, 8.538 ns from the pin | misses | not timed |
-| insertion, slow corner | at most 5.1 ns | 4.832 ns flat (`make clock-tree`) | met | 4.365 ns |
-| skew within a channel | 0.6 ns | 0.581 ns slow, 0.404 ns fast, memory clock pins included | met | 0.583 / 0.408 ns, registers only |
-| skew across the block | 0.8 ns | 1.278 ns slow, 0.896 ns fast, memory clock pins included | misses | 0.717 / 0.551 ns, registers only |
+| core clock, slow corner | 8.0 ns (125 MHz), and 8.695 ns with release 1.0's limits | channel +0.237 / +0.885 ns; top +0.223 / +0.783 ns; flat +0.223 ns with Liberty 0.1.3, -0.032 ns with 0.1.4 | met | channel +0.237 / +0.885 ns, top +0.292 / +0.764 ns, flat +0.258 ns (0.1.3), -0.033 ns (0.1.4) |
+| hold, fast corner | 0.05 ns uncertainty | channel +0.049 ns, top +0.044 ns; flat +0.020 ns in the functional and BIST modes, -0.007 ns (TNS -0.029 ns) at `s_axil_awready` and `s_axil_rdata` in the shift mode | flat shift mode misses | channel +0.049 ns, top +0.069 ns, flat +0.021 ns |
+| clock slew | 150 ps | channel clean; top worst 94.9 ps (typical corner) | met | both clean |
+| `scan_en` in shift mode, flat | by the next active scan clock edge | -0.860 ns at `u_channel3`'s falling-edge memory input registers, 8.784 ns from the pin | misses | not timed |
+| insertion, slow corner | at most 5.1 ns | 4.447 ns flat (`make clock-tree`) | met | 4.365 ns |
+| skew within a channel | 0.6 ns | 0.589 ns slow, 0.409 ns fast, memory clock pins included | met | 0.583 / 0.408 ns, registers only |
+| skew across the block | 0.8 ns | 0.758 ns slow, 0.571 ns fast, memory clock pins included | met | 0.717 / 0.551 ns, registers only |
 | channel utilization | 53% (52% to 54%) before the clock tree | 52.4% placed, 56.0% routed (`make utilization`) | met | the same |
-| static IR drop | 0.7% channel, 0.9% top | channel 0.125%; top 0.283% (3.39 mV) | met | 0.125%, 0.287% |
-| combined IR, 1.25 x power | 2% (24 mV) per rail | VDD 6.12 mV, VSS 4.77 mV (`make ir-combined`) | met | 6.11, 4.78 mV |
-| scan shift | every chain | channel 4 chains, top 20 chains (up to 1,084 cycles) | met | met |
+| static IR drop | 0.7% channel, 0.9% top | channel 0.125%; top 0.282% (3.38 mV) | met | 0.125%, 0.287% |
+| combined IR, 1.25 x power | 2% (24 mV) per rail | VDD 6.11 mV, VSS 4.77 mV (`make ir-combined`) | met | 6.11, 4.78 mV |
+| scan shift | every chain | channel 4 chains, top 20 chains (up to 1,088 cycles) | met | met |
 | throughput, M = 3 | at most 796 cycles a pulse | 772 cycles, 162 kHz at 125 MHz (`FIGURE pulse_cycles`) | met | 772 cycles |
 | cycles from reset to ready | 266 (channel), 269 (top); 5,391 and 5,394 with BIST | the locked bench's `core_reset` and `mbist` runs pass | met | met |
 | mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | channel 27 of 30, 19 of 20; top 26 of 30, 16 of 20; 100% and 100% | met | met |
 | DRC, LVS | clean | both levels clean with the kit's main rules | met | met |
-| stricter antenna deck | ratio up to 220 may stand | not run on r29's GDS | not run | channel none over 200, top worst 219.10 |
-| hand-off | built in the release run | not built from r29 | not run | built from r28 |
-| extra-rules DRC | once on the final GDS | channel: not run again on r29's GDS (r28: 0 markers); top: `signoff`'s flat run on r29's GDS started at 20:20 and had not ended when this record was written | open (tool) | channel 0 markers; top unfinished |
+| stricter antenna deck | ratio up to 220 may stand | ANTENNA_R30 | ANTENNA_STATUS | channel none over 200, top worst 219.10 |
+| hand-off | built in the release run | built from r30, every source the one that its sign-off run recorded | met | built from r28 |
+| release run | `signoff run --release` passes | RELEASE_R30 | RELEASE_STATUS | both pass |
+| extra-rules DRC | once on the final GDS | channel: not run on r30's GDS, whose final database is r29's byte for byte (r28's GDS: 0 markers); top: not run on r30's GDS | open (tool) | channel 0 markers; top unfinished |
 
 Every miss stands in `tb/pending` with its figure and cause.
 
@@ -179,19 +177,25 @@ channel at eight threads.
 
 ## Known weaknesses
 
-- The head's top (r29) misses the items in the table above. The top's own
-  registers reach 3.555 to 4.608 ns at the slow corner and the channels'
-  up to 4.832 ns, against 4.365 ns for both in r28, and the trunk buffer
-  that drives the east pair of channels switched 0.45 ns later after the
-  ECO (2.604 ns) than on the routed database (2.155 ns). Why was not
-  found in this run; the ECO's new straps at the hot spots rerouted 90
-  nets below them, and the trunk's among them was not checked. The setup
-  miss is a half-period BIST path from `u_top_mbist` into the weight
-  table's falling-edge registers across 2.5 ns of wire, which the ECO can
-  only size once rebuffering stops on GRT-0703 (three stops in r29). The
-  slew miss is on a copy of a last tree buffer that the clock balance step
-  places at the centre of the east half of its sinks by x, one of them far
-  from it.
+- The head (r30) misses flat timing in the shift mode. `scan_en` spends
+  3.73 ns between the block's pin and `u_channel3`'s and 5.05 ns in the
+  channel's own fanout buffers of drive 1 and 2. Of the top's part, 0.60 ns
+  is a hold buffer that the flow's repair put at the port, where it delays
+  every path, and 0.81 ns the port's input buffer and two fanout buffers
+  ahead of the first station of the channels' line, because the line hangs behind the port's input buffer
+  and repair builds its tree there. The channels also clock 0.45 ns earlier
+  than in r29, whose detoured trunk made them late. The next step is a line
+  driven from the port itself and a written hold budget for `scan_en` in
+  the flow's constraints; a layout attempt at it was not made here. The
+  shift-mode hold miss (-0.007 ns) is at outputs launched by the
+  `reg_clk` tree's registers, which carry the scan clock 0.19 ns before the
+  mean arrival that the output budget counts from, flat across both levels;
+  the top's own sign-off run passes the same outputs.
+- The top's ECO puts back the wiring of clock nets that ending its
+  incremental global routing takes off (6 of 1,656 after the edits and up
+  to 81 in a round, r30). Why the router takes them was not found. The
+  detailed router then routes around the wires put back, and the ECO
+  ended with no routing violation.
 - The weight bench accepts no descriptor while it times the stalled
   accesses, so the one core cycle that a lookup can take from an AXI
   access to the table is not exercised by it, and the response delay of
@@ -202,8 +206,9 @@ channel at eight threads.
 - In release 1.2 (r28), flat timing across both levels passes on the platform's Liberty 0.1.3,
   which sign-off reads (setup +0.258 ns, hold +0.021 ns in r27), but the
   kit's later 0.1.4 reads setup -0.033 ns (TNS -0.200 ns) on the
-  interpolator's range sums, so release 1.2 still rests on the older
-  revision for those paths. Three attempts have missed it: r24's repair on
+  interpolator's range sums (the head in r30: -0.032 ns, TNS -0.197 ns),
+  so release 1.2 and the head still rest on the older revision for those
+  paths. Three attempts have missed it: r24's repair on
   0.1.3 (-0.107 ns), r25's channel ECO timed on 0.1.4 with one later clock
   at each short register (-0.037 ns), and r27's later clocks in passes,
   also on the extracted wiring (-0.033 ns). The path runs from one
