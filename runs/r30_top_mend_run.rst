@@ -204,6 +204,33 @@ record. ``make pictures`` and ``make ir-maps`` with the run names redrew
 the top's pictures and both IR maps in ``runs/``; the channel's layout
 pictures are unchanged.
 
+``make levels-cases`` ran every bad input of the flat checks on r30's
+databases::
+
+    caught flat_clock_gate: FAIL clock tree func slow: insertion 5.952 ns over 5.1 ns, u_channel2 skew 2.197 ns over 0.6 ns, block skew 2.262 ns over 0.8 ns
+    caught flat_clock_memory: FAIL clock tree func slow: u_channel2 skew 0.690 ns over 0.6 ns
+    caught flat_shift_scan_enable: FAIL flat timing shift slow: ..., scan_en setup slack -32.356 ns
+    caught flat_timing_period: FAIL flat timing func slow: Liberty 0.1.3, setup slack -5.777 ns (TNS -43869.209 ns), ...
+    PASS levels cases: 6 bad inputs failed
+
+The clock cases now fail on their bad input alone, since the good input
+passes. The ``scan_en`` case fails the shift session as the good input
+does, but at -32.356 ns against -0.860 ns.
+
+``signoff run --release`` on r30's databases, in the project's checkout
+where the lock stands::
+
+    SIGNOFF PASS ssp_channel_125: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
+    SIGNOFF PASS ssp_top_125: 31 passed; not applicable: frozen, rebuilt, faults   (--release)
+
+The kit's antenna deck (``run_drc.py --antenna_only``), in its default
+deep mode, found no marker on r29's top GDS in 1,886 s. In its flat mode,
+which counts across the channels' edges, it started on r30's top GDS at
+00:51 and was evaluating Via4 at 03:00, when this record was written, with
+19 GB resident. ``signoff run signoff/ssp_top_extra.toml --only drc`` on
+r30's top GDS started at 02:34 and had not ended then either. Neither
+deck was run on the channel's GDS, which is r29's.
+
 The flat repair of this run's ``scan_en`` and shift-mode hold misses was
 not tried, because either needs the top rebuilt from placement or its ECO
 run again, which did not fit in the session after the sign-off.

@@ -96,10 +96,10 @@ run r28 (`v1.2`), whose clock-tree figures count register clock pins alone.
 | cycles from reset to ready | 266 (channel), 269 (top); 5,391 and 5,394 with BIST | the locked bench's `core_reset` and `mbist` runs pass | met | met |
 | mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | channel 27 of 30, 19 of 20; top 26 of 30, 16 of 20; 100% and 100% | met | met |
 | DRC, LVS | clean | both levels clean with the kit's main rules | met | met |
-| stricter antenna deck | ratio up to 220 may stand | ANTENNA_R30 | ANTENNA_STATUS | channel none over 200, top worst 219.10 |
+| stricter antenna deck | ratio up to 220 may stand | top: the kit's antenna deck in its flat mode on r30's GDS, started 00:51, still evaluating Via4 at 03:00 when this was written; in its default deep mode it found no marker on r29's top GDS (1,886 s); channel not run on r30's GDS | not run to its end | channel none over 200, top worst 219.10 |
 | hand-off | built in the release run | built from r30, every source the one that its sign-off run recorded | met | built from r28 |
-| release run | `signoff run --release` passes | RELEASE_R30 | RELEASE_STATUS | both pass |
-| extra-rules DRC | once on the final GDS | channel: not run on r30's GDS, whose final database is r29's byte for byte (r28's GDS: 0 markers); top: not run on r30's GDS | open (tool) | channel 0 markers; top unfinished |
+| release run | `signoff run --release` passes | on r30's databases in the project's checkout: `ssp_channel_125` 30 passed, `ssp_top_125` 31 passed, SIGNOFF PASS | met | both pass |
+| extra-rules DRC | once on the final GDS | channel: not run on r30's GDS, whose final database is r29's byte for byte (r28's GDS: 0 markers); top: `signoff`'s flat run on r30's GDS started 02:34 and had not ended when this was written | open (tool) | channel 0 markers; top unfinished |
 
 Every miss stands in `tb/pending` with its figure and cause.
 
