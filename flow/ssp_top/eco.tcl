@@ -125,6 +125,65 @@ eco_write_spots $::env(RESULTS_DIR)/eco_hot_spots.tsv $records
 set covered [eco_nets_on $new_shapes [expr {[$block getDbUnitsPerMicron] / 2}]]
 puts "unrouted [eco_unroute $covered] nets under the new supply shapes"
 
+# Hang the channels' scan enable line on the pin's own net
+# Placement builds the line of buf_16 stations on the net behind the input
+# buffer. The flow's hold repair then put a delay cell between the pin and
+# that buffer, and a drive-4 and a drive-1 fanout buffer stood between the
+# buffer and the first station. The line started 1.61 ns after the pin at
+# the slow corner, and the channels' falling-edge memory input registers
+# took scan_en 0.860 ns late in the flat shift timing (run r30). The first
+# station now takes the pin's net, about 250 um from the pin, and the top's
+# other loads keep the delay cell and the buffers. The hold and extracted
+# repairs below time the new paths as any others.
+set first_stations {}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_station* [$inst getName]] &&
+      ![string match scan_enable_line* [[[$inst findITerm A] getNet] getName]]} {
+    lappend first_stations $inst
+  }
+}
+if {[llength $first_stations] != 1} {
+  eco_fail "found [llength $first_stations] first stations of the scan enable line, not one"
+}
+set station_input [[lindex $first_stations 0] findITerm A]
+set pin_net [[$block findBTerm scan_en] getNet]
+puts "scan_en: [[lindex $first_stations 0] getName] moves from [[$station_input getNet] getName] to [$pin_net getName]"
+$station_input disconnect
+$station_input connect $pin_net
+
+# Delay the register port's outputs for the shift mode
+# In the shift mode every port is timed on the scan clock from its mean
+# arrival over both levels. The register clock's tree reaches its registers
+# about 0.19 ns before that mean at the fast corner, and the flat timing
+# read 24 of the 39 timed s_axil outputs under 0.06 ns of hold, the worst
+# at -0.008 ns (run r30). Each timed one gets a delay cell of about 0.08 ns
+# at the fast corner ahead of its output buffer, and the two tied low keep
+# their tie cells. Their functional budget (8.7 ns of the register clock's
+# period) leaves setup slack to spare.
+set delayed 0
+foreach port [get_ports -filter "direction == output" s_axil_*] {
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    eco_fail "[get_full_name $port] has [llength $drivers] drivers"
+  }
+  set driver [sta::sta_to_db_pin [lindex $drivers 0]]
+  set buffer [$driver getInst]
+  if {[string match sg13g2_tie* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    eco_fail "[get_full_name $port] is driven by [[$buffer getMaster] getName], not an output buffer"
+  }
+  set input [$buffer findITerm A]
+  lassign [$buffer getLocation] x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [[$input getNet] getName] \
+    -load_pins [sta::find_pin [$buffer getName]/A] \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name port_hold_ -net_name port_hold_net_
+  incr delayed
+}
+puts "gave $delayed register port outputs a delay cell"
+
 # Repair slew, capacitance and fanout
 # The nets that the resizer changes are estimated from placement, and all
 # others keep their extracted wiring.
