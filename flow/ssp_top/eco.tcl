@@ -161,24 +161,26 @@ $station_input connect $pin_net
 # their tie cells. Their functional budget (8.7 ns of the register clock's
 # period) leaves setup slack to spare.
 set delayed 0
-foreach port [get_ports -filter "direction == output" s_axil_*] {
-  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
-  if {[llength $drivers] != 1} {
-    eco_fail "[get_full_name $port] has [llength $drivers] drivers"
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  if {![string match s_axil_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
   }
-  set driver [sta::sta_to_db_pin [lindex $drivers 0]]
-  set buffer [$driver getInst]
+  set drivers [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $drivers] != 1} {
+    eco_fail "[$bterm getName] has [llength $drivers] drivers"
+  }
+  set buffer [[lindex $drivers 0] getInst]
   if {[string match sg13g2_tie* [[$buffer getMaster] getName]]} {
     continue
   }
   if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-    eco_fail "[get_full_name $port] is driven by [[$buffer getMaster] getName], not an output buffer"
+    eco_fail "[$bterm getName] is driven by [[$buffer getMaster] getName], not an output buffer"
   }
-  set input [$buffer findITerm A]
   lassign [$buffer getLocation] x y
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [[$input getNet] getName] \
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [[[$buffer findITerm A] getNet] getName] \
     -load_pins [sta::find_pin [$buffer getName]/A] \
-    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name port_hold_ -net_name port_hold_net_
   incr delayed
 }
