@@ -151,20 +151,22 @@ puts "scan_en: [[lindex $first_stations 0] getName] moves from [[$station_input 
 $station_input disconnect
 $station_input connect $pin_net
 
-# Give the register port's output buffers a delay for the shift mode
+# Delay the register port's outputs for the shift mode
 # In the shift mode every port is timed on the scan clock from its mean
 # arrival over both levels. The register clock's tree reaches its registers
 # about 0.19 ns before that mean at the fast corner, and the flat timing
 # read 24 of the 39 timed s_axil outputs under 0.06 ns of hold, the worst
-# at -0.008 ns (run r30). Each timed one's output buffer becomes a delay
-# cell, about 0.2 ns slower at the fast corner, and the two tied low keep
-# their tie cells. The outputs' functional budget (8.7 ns of the register
-# clock's period) leaves them about 5 ns of setup slack. A delay cell added
-# ahead of each buffer instead put 39 more cells and nets into the
-# corridor's ends beside the weight table, and three nets across the
-# corridor then routed around u_channel2 (over 5 mm each, 3.3 ns of slew
-# against 2.5 ns).
+# at -0.008 ns (run r30). Each timed one gets a delay cell between its
+# output buffer and its pin, about 0.25 ns at the fast corner, and the two
+# tied low keep their tie cells. The outputs' functional budget (8.7 ns of
+# the register clock's period) leaves them about 5 ns of setup slack. The
+# cell goes after the buffer, so that the nets from the registers, some of
+# which run the length of the corridor beside the weight table, keep their
+# wiring: with the cells ahead of the buffers or the buffers resized, the
+# ECO rerouted those nets, and nets across the corridor then routed around
+# u_channel2 (over 5 mm each, up to 3.3 ns of slew against 2.5 ns).
 set delayed 0
+set dbu [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
   if {![string match s_axil_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
     continue
@@ -180,10 +182,13 @@ foreach bterm [$block getBTerms] {
   if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
     eco_fail "[$bterm getName] is driven by [[$buffer getMaster] getName], not an output buffer"
   }
-  replace_cell [get_cells [$buffer getName]] sg13g2_dlygate4sd3_1
+  lassign [$buffer getLocation] x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_ports [$bterm getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name port_hold_ -net_name port_hold_net_
   incr delayed
 }
-puts "made $delayed register port output buffers delay cells"
+puts "gave $delayed register port outputs a delay cell after the output buffer"
 
 # Repair slew, capacitance and fanout
 # The nets that the resizer changes are estimated from placement, and all
