@@ -239,6 +239,60 @@ repair_timing_helper -hold
 # Legalize only what the edits moved, with diodes at the channels
 set ::eco_partition_masters {ssp_channel}
 puts "placed [eco_partition_antennas $snapshot] antenna diodes at the channels"
+
+# Give a diode to each net at a channel that has none
+# The channel's abstract has no antenna areas, so the flow puts a diode
+# beside each gate that a channel drives before global routing. The repair
+# after global routing then buffered 15 nets from the channels' profile
+# outputs at the channel's edge and left each diode on the net beyond the
+# new buffer, so the gates of those buffers had none. The stricter antenna
+# deck read four of them at cumulative ratios of 231.7 to 287.8 against 200
+# (run r31). Each gate at risk on such a net now gets a diode beside it.
+set block_diode [[ord::get_db] findMaster sg13g2_antennanp]
+set lacking 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set at_channel 0
+  set drives 0
+  set protected 0
+  set gates {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {$master in $::eco_partition_masters} {
+      set at_channel 1
+      if {[$iterm isOutputSignal]} {
+        set drives 1
+      } else {
+        lappend gates $iterm
+      }
+    } elseif {$master eq "sg13g2_antennanp"} {
+      set protected 1
+    } elseif {[$iterm isInputSignal]} {
+      lappend gates $iterm
+    }
+  }
+  if {!$at_channel || $protected} {
+    continue
+  }
+  if {!$drives} {
+    set gates [lmap iterm $gates {expr {[[[$iterm getInst] getMaster] getName] in $::eco_partition_masters ? $iterm : [continue]}}]
+  }
+  foreach gate $gates {
+    lassign [lrange [$gate getAvgXY] end-1 end] x y
+    set index [incr ::eco_antenna_count]
+    while {[$block findInst "eco_antenna_$index"] ne "NULL"} {
+      set index [incr ::eco_antenna_count]
+    }
+    set cell [odb::dbInst_create $block $block_diode "eco_antenna_$index"]
+    [$cell findITerm A] connect $net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr lacking
+  }
+}
+puts "placed $lacking antenna diodes on nets at the channels that had none"
 eco_legalize $snapshot
 
 # Reroute each net whose pins the edits changed or moved
