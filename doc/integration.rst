@@ -372,11 +372,11 @@ not covered by the block's constraints.
 
 Sign-off holds ``scan_en`` constant in every mode, so it times no path from
 the pin. The flat timing check times it in the shift mode, driven 10 ns
-after the ``scan_clk`` edge. On the head's layout of run r30 it reaches its
-last scan enable pin 8.784 ns after the block's pin at the slow corner, and
-misses the falling edge that the channels' memory input registers take by
-0.860 ns, so you must change ``scan_en`` only while ``scan_clk`` is
-stopped, as step 2 says. Release 1.2's layout (r28) was not measured this
+after the ``scan_clk`` edge. On the head's layout of run r32 it reaches its
+last scan enable pin 7.410 ns after the block's pin at the slow corner, and
+meets the falling edge that the channels' memory input registers take with
+0.517 ns to spare. Step 2 still changes it with ``scan_clk`` stopped, which
+needs no timing at all. Release 1.2's layout (r28) was not measured this
 way.
 
 Sign-off status
@@ -384,18 +384,22 @@ Sign-off status
 
 This section gives release 1.2 (tag ``v1.2``, run r28). The head mends a
 weight-table access that waited while ``prof_ready`` was low (see the
-interface specification, Weight table and descriptors) and is not signed
-off. In its run r30 all four sign-off configurations pass: the top at
-125 MHz with setup +0.223 ns, hold +0.044 ns, 293.4 mW and a static drop of
-0.282% (3.38 mV), at 115 MHz with setup +0.783 ns and 270.0 mW, and the
-channel with release 1.2's figures. The flat clock tree, which counts
-memory clock pins from r29 on, reads an insertion of 4.447 ns, skew inside
-a channel up to 0.589 ns and skew across the block of 0.758 ns (slow
-corner). Flat timing passes the functional and BIST modes (setup
-+0.223 ns, hold +0.020 ns) and misses the shift mode: ``scan_en`` as above,
-and hold by up to 0.007 ns at ``s_axil_awready`` and ``s_axil_rdata`` at
-the fast corner. The head's hand-off views were built from r30 in the same
-way as release 1.2's.
+interface specification, Weight table and descriptors), and is signed off
+in run r32 but not tagged. In r32 all four sign-off configurations pass:
+the top at 125 MHz with setup +0.220 ns, hold +0.066 ns, 293.4 mW and a
+static drop of 0.282% (3.38 mV), at 115 MHz with setup +0.793 ns and
+270.0 mW, and the channel with release 1.2's figures. The flat clock tree,
+which counts memory clock pins from r29 on, reads an insertion of
+4.449 ns, skew inside a channel up to 0.590 ns and skew across the block of
+0.755 ns (slow corner). Flat timing passes every mode: setup +0.220 ns and
+hold +0.018 ns in the functional and BIST modes, ``scan_en`` as above and
+hold +0.052 ns in the shift mode. The top's ECO delays each timed
+``s_axil`` output by a ``sg13g2_dlygate4sd3_1`` after its output buffer,
+about 0.25 ns at the fast corner and 0.7 ns at the slow one, inside the
+outputs' 8.7 ns budget (the worst ``s_axil`` output, ``s_axil_rdata[20]``,
+keeps 3.93 ns of setup slack in a session on r32's final database with the
+ECO's own extraction). The head's hand-off views were built from r32 in
+the same way as release 1.2's.
 
 Both levels pass sign-off in run r28. Each passes its ``signoff`` run at
 125 MHz (``ssp_channel_125`` and ``ssp_top_125``) on its ECO's final

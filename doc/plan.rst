@@ -144,7 +144,13 @@ path from it. The flat timing check releases it in the shift mode, drives it
 scan flop and clock gate of both levels. In the top, the four channel pins
 take it from a line of ``sg13g2_buf_16`` stations 800 µm apart below the
 channels, because the falling-edge memory input registers inside each
-channel must have it within half a scan clock period.
+channel must have it within half a scan clock period. Placement builds the
+line behind the pin's input buffer, and the top's ECO hangs its first
+station on the pin's own net, ahead of the input buffer and of any delay
+cell that hold repair puts there. In the same mode every output is timed
+from the mean scan clock arrival of both levels, which the ``reg_clk``
+tree's registers precede, so the ECO puts a ``sg13g2_dlygate4sd3_1`` between
+each timed ``s_axil`` output buffer and its pin.
 
 Each reset is synchronized to its own clock in the top and in every channel,
 and asserts and releases on an edge of that clock, so recovery and removal are
@@ -606,7 +612,10 @@ stacks along its whole length. Any other hot spot gets a TopMetal1 strap in
 the gap that holds it, where the clearance allows one, and clock buffers that
 cluster in its tile are spread apart. The step then repairs slew,
 capacitance, setup and hold on the sign-off run's parasitics, routes the
-changed nets and repairs antennas.
+changed nets and repairs antennas. At the top it also puts a diode beside
+each gate on a net at a channel that has none, since the channel's abstract
+carries no antenna areas and the repair after global routing can leave the
+flow's diode beyond a new buffer.
 
 The repair judges new and changed nets by their placement estimate, which
 reads long nets low. So the step then extracts its own database as sign-off

@@ -58,6 +58,9 @@ r29    top, Metal2 and Metal4      sign-off     -0.20     -0.20     +0.01     0 
 r30    top, mended flow            global rt.                                 5
 r30    channel, clean clone        sign-off     +0.24     0.00      +0.05     0         0      624,000
 r30    top, Metal2 at 0.3          sign-off     +0.22     0.00      +0.04     0         0      559,000
+r31    top ECO trial: 3 slew pins  ECO          +0.24               +0.08
+r31    top ECO, cells at the pins  sign-off     +0.23     0.00      +0.07     0         0      560,000
+r32    top ECO, channel diodes     sign-off     +0.22     0.00      +0.07     0         0      560,000
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 - `r01 <r01_sizing.rst>`_, cell counts and the choice of three multipliers.
@@ -123,3 +126,10 @@ r30    top, Metal2 at 0.3          sign-off     +0.22     0.00      +0.04     0 
   ``scan_en`` line to the channels) and both levels rebuilt from a clean
   clone: every sign-off configuration passes, and flat timing misses the
   shift mode on ``scan_en`` and the hold of two AXI outputs.
+- `r31 and r32 <r31_shift_mend_run.rst>`_, the top's ECO run again with the
+  first ``scan_en`` station on the pin's net and a delay cell after each
+  ``s_axil`` output buffer (r31, after two trials that rerouted the
+  corridor's register nets and broke the slew limit), then a diode on each
+  net at a channel that had none, after the stricter antenna deck found four
+  channel-edge gates over 220 on r31 (r32): every sign-off configuration and
+  every project script passes.

@@ -22,20 +22,21 @@ Release 1.2 is signed off and tagged `v1.2` (commit `54f6691`, run r28),
 on the RTL before the weight-lookup mend below. Its figures stay in
 [runs/r28_release_run.rst](runs/r28_release_run.rst).
 
-The head is not signed off. It mends four faults of release 1.2: a weight
-table access over AXI waited for as long as `prof_ready` was low, because
-the top looked up a descriptor's weights only when the descriptor moved into
-its channel's slot (the lookup now follows acceptance, and
-`tests/weights/weight_stall_tb.sv` tests it); the flat clock-tree check left
-every memory clock pin out of the skew limits; `make signoff` could pass on
-an earlier run's logs; and no check timed `scan_en`. Run r30, a `make
-signoff` on a clean clone with an empty build folder, rebuilt both levels
-with the top's flow mended ([runs/r30_top_mend_run.rst](runs/r30_top_mend_run.rst)).
-All four sign-off configurations give SIGNOFF PASS, and the scan, clock-tree,
-utilization and IR scripts pass. Flat timing fails in the shift mode alone:
-`scan_en` reaches the channels' falling-edge memory input registers 0.860 ns
-late at the slow corner, and two AXI outputs miss hold by up to 0.007 ns at
-the fast corner. Both stand in `tb/pending`.
+The head mends four faults of release 1.2: a weight table access over AXI
+waited for as long as `prof_ready` was low, because the top looked up a
+descriptor's weights only when the descriptor moved into its channel's slot
+(the lookup now follows acceptance, and `tests/weights/weight_stall_tb.sv`
+tests it); the flat clock-tree check left every memory clock pin out of the
+skew limits; `make signoff` could pass on an earlier run's logs; and no
+check timed `scan_en`. Run r30 rebuilt both levels with the top's flow
+mended ([runs/r30_top_mend_run.rst](runs/r30_top_mend_run.rst)), and run
+r32 ran the top's ECO again with the shift mode and the channel-edge
+antennas mended ([runs/r31_shift_mend_run.rst](runs/r31_shift_mend_run.rst)).
+In r32, a `make signoff` on a clean clone, all four sign-off configurations
+give SIGNOFF PASS and flat timing, scan, clock-tree, utilization and IR
+scripts pass, so the head is signed off. It is not tagged. Two items stay
+in `tb/pending`: the kit's Liberty 0.1.4, which sign-off does not read,
+and the top's extra DRC rules, which `signoff` has not finished on the top.
 
 Release 1.1 is tag `v1.1` (commit `dcfeb10`, run r19) and release 1.0 is
 tag `v1.0` (commit `747ac5e`, run r17). Their figures stay in
@@ -74,20 +75,23 @@ back, because sign-off's RTL check could not match it (runs r20 and r22).
 
 ## Targets and results
 
-The head's figures come from run r30, `make signoff` on a clean clone of
-`f991a45` with an empty build folder (see
+The head's figures come from run r32, `make signoff` on a clean clone of
+`eb6f446` with an empty home folder and a copy of r30's build folder, so
+that the channel and the top's stages before its ECO are r30's and the
+ECO and every sign-off ran again (see
+[runs/r31_shift_mend_run.rst](runs/r31_shift_mend_run.rst) and
 [runs/r30_top_mend_run.rst](runs/r30_top_mend_run.rst)). Release 1.2's come from
 run r28 (`v1.2`), whose clock-tree figures count register clock pins alone.
 
-| target | specification | head, run r30 | status at head | release 1.2, run r28 |
+| target | specification | head, run r32 | status at head | release 1.2, run r28 |
 |---|---|---|---|---|
-| core clock, slow corner | 8.0 ns (125 MHz), and 8.695 ns with release 1.0's limits | channel +0.237 / +0.885 ns; top +0.223 / +0.783 ns; flat +0.223 ns with Liberty 0.1.3, -0.032 ns with 0.1.4 | met | channel +0.237 / +0.885 ns, top +0.292 / +0.764 ns, flat +0.258 ns (0.1.3), -0.033 ns (0.1.4) |
-| hold, fast corner | 0.05 ns uncertainty | channel +0.049 ns, top +0.044 ns; flat +0.020 ns in the functional and BIST modes, -0.007 ns (TNS -0.029 ns) at `s_axil_awready` and `s_axil_rdata` in the shift mode | flat shift mode misses | channel +0.049 ns, top +0.069 ns, flat +0.021 ns |
-| clock slew | 150 ps | channel clean; top worst 94.9 ps (typical corner) | met | both clean |
-| `scan_en` in shift mode, flat | by the next active scan clock edge | -0.860 ns at `u_channel3`'s falling-edge memory input registers, 8.784 ns from the pin | misses | not timed |
-| insertion, slow corner | at most 5.1 ns | 4.447 ns flat (`make clock-tree`) | met | 4.365 ns |
-| skew within a channel | 0.6 ns | 0.589 ns slow, 0.409 ns fast, memory clock pins included | met | 0.583 / 0.408 ns, registers only |
-| skew across the block | 0.8 ns | 0.758 ns slow, 0.571 ns fast, memory clock pins included | met | 0.717 / 0.551 ns, registers only |
+| core clock, slow corner | 8.0 ns (125 MHz), and 8.695 ns with release 1.0's limits | channel +0.237 / +0.885 ns; top +0.220 / +0.793 ns; flat +0.220 ns with Liberty 0.1.3, -0.032 ns with 0.1.4 | met | channel +0.237 / +0.885 ns, top +0.292 / +0.764 ns, flat +0.258 ns (0.1.3), -0.033 ns (0.1.4) |
+| hold, fast corner | 0.05 ns uncertainty | channel +0.049 ns, top +0.066 ns; flat +0.018 ns in the functional and BIST modes, +0.052 ns in the shift mode | met | channel +0.049 ns, top +0.069 ns, flat +0.021 ns |
+| clock slew | 150 ps | channel clean; top worst 92.2 ps (typical corner) | met | both clean |
+| `scan_en` in shift mode, flat | by the next active scan clock edge | +0.517 ns at `u_channel3`'s falling-edge memory input registers, 7.410 ns from the pin | met | not timed |
+| insertion, slow corner | at most 5.1 ns | 4.449 ns flat (`make clock-tree`) | met | 4.365 ns |
+| skew within a channel | 0.6 ns | 0.590 ns slow, 0.409 ns fast, memory clock pins included | met | 0.583 / 0.408 ns, registers only |
+| skew across the block | 0.8 ns | 0.755 ns slow, 0.577 ns fast, memory clock pins included | met | 0.717 / 0.551 ns, registers only |
 | channel utilization | 53% (52% to 54%) before the clock tree | 52.4% placed, 56.0% routed (`make utilization`) | met | the same |
 | static IR drop | 0.7% channel, 0.9% top | channel 0.125%; top 0.282% (3.38 mV) | met | 0.125%, 0.287% |
 | combined IR, 1.25 x power | 2% (24 mV) per rail | VDD 6.11 mV, VSS 4.77 mV (`make ir-combined`) | met | 6.11, 4.78 mV |
@@ -96,10 +100,10 @@ run r28 (`v1.2`), whose clock-tree figures count register clock pins alone.
 | cycles from reset to ready | 266 (channel), 269 (top); 5,391 and 5,394 with BIST | the locked bench's `core_reset` and `mbist` runs pass | met | met |
 | mutants, coverage | 85% of 30, 70% of 20; 90% lines and branches | channel 27 of 30, 19 of 20; top 26 of 30, 16 of 20; 100% and 100% | met | met |
 | DRC, LVS | clean | both levels clean with the kit's main rules | met | met |
-| stricter antenna deck | ratio up to 220 may stand | top: the kit's antenna deck in its flat mode on r30's GDS, started 00:51, still evaluating Via4 at 03:00 when this was written; in its default deep mode it found no marker on r29's top GDS (1,886 s); channel not run on r30's GDS | not run to its end | channel none over 200, top worst 219.10 |
-| hand-off | built in the release run | built from r30, every source the one that its sign-off run recorded | met | built from r28 |
-| release run | `signoff run --release` passes | on r30's databases in the project's checkout: `ssp_channel_125` 30 passed, `ssp_top_125` 31 passed, SIGNOFF PASS | met | both pass |
-| extra-rules DRC | once on the final GDS | channel: not run on r30's GDS, whose final database is r29's byte for byte (r28's GDS: 0 markers); top: `signoff`'s flat run on r30's GDS started 02:34 and had not ended when this was written | open (tool) | channel 0 markers; top unfinished |
+| stricter antenna deck | ratio up to 220 may stand | channel: no marker (9 minutes, r31, the same GDS); top: one gate at a cumulative ratio of 200.30, near x = 3,364 um, y = 1,350 um (24 minutes); r31's top GDS had four gates at 231.66 to 287.77, which r32 mends | met | channel none over 200, top worst 219.10 |
+| hand-off | built in the release run | built from r32, every source the one that its sign-off run recorded | met | built from r28 |
+| release run | `signoff run --release` passes | on r32's databases in the project's checkout: `ssp_channel_125` 30 passed, `ssp_top_125` 31 passed, SIGNOFF PASS | met | both pass |
+| extra-rules DRC | once on the final GDS | channel: not run on r32's GDS, whose final database is r29's byte for byte (r28's GDS: 0 markers); top: `signoff`'s flat run on r32's GDS started 07:19 and had not ended when this was written | open (tool) | channel 0 markers; top unfinished |
 
 Every miss stands in `tb/pending` with its figure and cause.
 
@@ -111,8 +115,9 @@ The project needs these installed tools:
   coverage, constraints, timing, layout and the kit's DRC and LVS decks. Only
   its SIGNOFF PASS is sign-off. Its run of the kit's extra DRC rules
   (`signoff/ssp_top_extra.toml`) reads the top flat on one thread and has not
-  ended within a working session (over 6 hours in r25, and again stopped
-  unfinished in r27 and r28), so that item stands open against the tool in
+  ended within a working session (over 6 hours in r25, stopped unfinished
+  in r27 and r28, and not ended on r29's, r30's or r32's GDS when their
+  records were written), so that item stands open against the tool in
   `tb/pending`, and `make extra-drc` stands in for it.
 - OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
   Verilator, Icarus Verilog and KLayout.
@@ -177,23 +182,35 @@ channel at eight threads.
 
 ## Known weaknesses
 
-- The head (r30) misses flat timing in the shift mode. `scan_en` spends
-  3.73 ns between the block's pin and `u_channel3`'s and 5.05 ns in the
-  channel's own fanout buffers of drive 1 and 2. Of the top's part, 0.60 ns
-  is a hold buffer that the flow's repair put at the port, where it delays
-  every path, and 0.81 ns the port's input buffer and two fanout buffers
-  ahead of the first station of the channels' line, because the line hangs behind the port's input buffer
-  and repair builds its tree there. The channels also clock 0.45 ns earlier
-  than in r29, whose detoured trunk made them late. The next step is a line
-  driven from the port itself and a written hold budget for `scan_en` in
-  the flow's constraints; a layout attempt at it was not made here. The
-  shift-mode hold miss (-0.007 ns) is at outputs launched by the
-  `reg_clk` tree's registers, which carry the scan clock 0.19 ns before the
-  mean arrival that the output budget counts from, flat across both levels;
-  the top's own sign-off run passes the same outputs.
+- `scan_en` meets the shift mode's falling edge by 0.517 ns (r32), of
+  which the channel's own fan-out buffers of drive 1 and 2 take 5.05 ns;
+  the top's part is 2.36 ns to the last station. Placement still builds the
+  line of stations behind the pin's input buffer, and the top's ECO moves
+  its first station onto the pin's net. The comment in
+  `flow/lib/resize.tcl` gives r29's path as 3.7 ns to `u_channel2`'s pin,
+  which counts the channel's input buffer (the top's part was 3.43 ns); it
+  was left, because editing that file would rebuild the top from placement.
+- The 39 timed `s_axil` outputs get a fixed `sg13g2_dlygate4sd3_1` after
+  their output buffers in the top's ECO, chosen from r30's flat figures (the
+  `reg_clk` tree 0.19 ns before the mean arrival of both levels in the shift
+  mode). The ECO does not time the flat shift mode itself; a probe of the
+  flat shift session read their hold at 0.233 ns and more on r31, and the
+  flat check's worst shift hold is 0.052 ns elsewhere (r32). The cell's
+  comment in `flow/ssp_top/eco.tcl` says the outputs keep about 5 ns of
+  setup slack; a session on r32's final database with the ECO's own
+  extraction reads 3.93 ns at `s_axil_rdata[20]`. The comment was left,
+  because editing that file would run the ECO again.
+- The repair after the top's global routing can buffer a net from a
+  channel's output and leave the flow's diode beyond the new buffer (15
+  nets in r30's routed database). The top's ECO gives each such net a
+  diode; the global-route stage itself does not.
+- The top's ECO is sensitive to rerouting nets in the corridor beside the
+  weight table: two trials that rerouted the `s_axil` register nets there
+  sent three nets across the corridor around `u_channel2` and broke the
+  slew limit (r31).
 - The top's ECO puts back the wiring of clock nets that ending its
-  incremental global routing takes off (6 of 1,656 after the edits and up
-  to 81 in a round, r30). Why the router takes them was not found. The
+  incremental global routing takes off (2 of 1,656 after the edits and up
+  to 83 in a round, r32). Why the router takes them was not found. The
   detailed router then routes around the wires put back, and the ECO
   ended with no routing violation.
 - The weight bench accepts no descriptor while it times the stalled
@@ -206,7 +223,7 @@ channel at eight threads.
 - In release 1.2 (r28), flat timing across both levels passes on the platform's Liberty 0.1.3,
   which sign-off reads (setup +0.258 ns, hold +0.021 ns in r27), but the
   kit's later 0.1.4 reads setup -0.033 ns (TNS -0.200 ns) on the
-  interpolator's range sums (the head in r30: -0.032 ns, TNS -0.197 ns),
+  interpolator's range sums (the head in r32: -0.032 ns, TNS -0.197 ns),
   so release 1.2 and the head still rest on the older revision for those
   paths. Three attempts have missed it: r24's repair on
   0.1.3 (-0.107 ns), r25's channel ECO timed on 0.1.4 with one later clock
@@ -258,11 +275,11 @@ channel at eight threads.
 - The scan shift simulation runs without delays on two-valued models. It shows
   that every chain is connected and shifts on the right edges, not shift
   timing, and its expected shift counts come from the project's own tracer.
-- The stricter antenna deck, which does not count a driver that only a
-  higher metal joins, finds no gate over 200 on the channel's final GDS of
-  r28, and 9 gates on the top's in four groups, the worst at a cumulative
-  ratio of 219.10 (near x = 3,424 um, y = 1,070 um), against 200, within the
-  220 that may stand. `signoff` and the kit's own deck pass them.
+- The stricter antenna deck, which does not count a diode that only a
+  higher metal joins, finds no gate over 200 on the channel's final GDS
+  (run in r31 on the file that r32 signs off), and one gate on the top's at a cumulative ratio of 200.30 (near
+  x = 3,364 um, y = 1,350 um), against 200, within the 220 that may stand.
+  `signoff` and the kit's own deck pass it.
 - The kit's extra DRC rules: `signoff` passed the channel's GDS of r28
   (`signoff/ssp_channel_extra.toml`, 0 markers, 6,485 s). On the top's GDS
   its flat, one-thread run has not ended within a session. `make
