@@ -202,6 +202,18 @@ where the lock stands::
     SIGNOFF PASS ssp_channel_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS ssp_top_125: 31 passed; not applicable: frozen, rebuilt, faults
 
+``make levels-cases`` ran every bad input of the flat checks on r32's
+databases::
+
+    caught flat_clock_gate: FAIL clock tree func slow: insertion 5.958 ns over 5.1 ns, u_channel2 skew 2.197 ns over 0.6 ns, block skew 2.265 ns over 0.8 ns
+    caught flat_clock_memory: FAIL clock tree func slow: u_channel2 skew 0.690 ns over 0.6 ns
+    caught flat_shift_scan_enable: FAIL flat timing shift slow: ..., scan_en setup slack -30.914 ns
+    caught flat_timing_period: FAIL flat timing func slow: Liberty 0.1.3, setup slack -5.780 ns (TNS -43878.035 ns), ...
+    PASS levels cases: 6 bad inputs failed
+
+The ``scan_en`` case now fails on its bad input alone, since the good input
+passes (r30: both failed).
+
 ``signoff run signoff/ssp_top_extra.toml --only drc`` on r32's top GDS
 started at 07:19 and had not ended when this record was written. The
 channel's GDS was not run through the extra rules again; its final
